@@ -1,0 +1,35 @@
+Integration notes
+=================
+
+These notes are for the chip team that places the cluster between the warp scheduler and the L1.
+
+Placement and pins
+------------------
+
+The block is a 773 x 150 um rectangle. The issue pins (``issue_*``), ``clk``, ``rst_n`` and the scan pins are
+on the north edge at the centre. Each slice's 128-bit share of ``l1_req_addr``, ``l1_req_data`` and
+``l1_rsp_data`` is on the south edge directly below that slice, and the remaining ``l1_*`` pins are on the south
+edge at the centre. Supply pins are on M7. Signals route inside the block up to M7.
+
+Clock and reset
+---------------
+
+``clk`` is the GPU fabric clock at 1.2 GHz, shared with the scheduler and the L1. Scan shift runs on the same pin
+at 100 MHz with ``scan_en`` high. ``rst_n`` is synchronous. The L1 side of the port must be reset with ``rst_n``:
+the cluster forgets its load tags at reset, and a response held across the reset would otherwise reach a reused
+tag. A response on a tag that is not outstanding is taken and dropped.
+
+Timing at the ports
+-------------------
+
+The issue ports are timed with 330 ps outside the block, the L1 ports with 375 ps, both against the mean clock
+arrival at the port registers. ``issue_ready``, ``issue_warp_busy`` and ``l1_rsp_ready`` come from registers.
+The L1 request fields come straight from the slices' output registers, 2 um from the pins.
+
+Scheduler
+---------
+
+An FMA writes its destination 8 cycles after it reads its sources. A scheduler that wants one FMA a cycle keeps
+each FMA's three sources in three different banks and out of the bank that the FMA issued 8 cycles earlier writes
+(see the interface specification, Throughput and latency). Warps whose register windows overlap must be ordered
+through ``issue_warp_busy``. CFG waits until the whole cluster is idle.

@@ -1,0 +1,159 @@
+Koudougou-RF implementation plan
+================================
+
+Koudougou-RF is the execution cluster of a mobile GPU shader core: the register file of 8 warps in 16 bank
+SRAMs, an operand broadcast crossbar and 16 FP32 FMA lanes, built on the ASAP7 kit at 1.2 GHz. The GPU has 12
+shader cores with two clusters each, so this block is placed 24 times. It sits as a long strip between the warp
+scheduler to the north and the L1 and shared memory to the south, and both neighbours fix its height.
+
+The banks and the crossbar act as one multiported memory. A warp's registers are spread over the four banks by
+address interleaving, and a bank row is as wide as all 16 threads' copies of one register, which are the two
+ways of raising a shared memory's bandwidth that "Verbindungsnetzwerke für parallele und verteilte Systeme"
+describes in section 1.3.1, applied to a multiport memory as in its section 1.3.2.
+
+What the block does at its ports is in :doc:`interface`. How it is built is in :doc:`microarchitecture`. This
+document covers the partitions, the floorplan, the clock and reset, the budgets and the sign-off plan.
+
+Partitions and names
+--------------------
+
+=========================== ==========================================================================
+Item                        Name
+=========================== ==========================================================================
+Top level                   ``exec_cluster``
+Lane slice (placed 4 times) ``lane_slice``, instances ``u_slice0`` to ``u_slice3`` from west to east
+Crossbar partition          ``operand_xbar``, instance ``u_xbar``
+Clock                       ``clk`` at every level
+Modes                       ``func`` (833 ps) and ``shift`` (10 ns, ``scan_en`` = 1)
+Reset                       ``rst_n``, synchronous, active low; partitions get ``ctl_rst``
+Bank SRAM                   kit macro ``fakeram_256x128`` behind the wrapper ``bank_sram``
+Clock gate                  kit ICG cell behind the wrapper ``clock_gate``
+Sizing parameter            ``LANES`` = 4 lanes per slice
+=========================== ==========================================================================
+
+A lane slice holds four threads: four bank SRAMs of 256 x 128 bits, the operand data of the 8 collectors for
+its threads, four FMA lanes and its copy of the collector control. The crossbar partition turns the four
+slices' 128-bit row shares into each lane's A and B words. The top holds issue, decode, configuration,
+dependency tracking, the L1 control, the reset pipe and the centre's copy of the collector control.
+
+LANES = 4 is built. The 2-lane fallback that the requirements allow changes the MMA mapping (8-thread warps,
+2 x 4 blocks, two bank reads per step, a 544-cycle limit) and cannot meet the outline and the utilization
+targets together at a 150 um height, so it is not implemented and would need its own review.
+
+Sizes
+-----
+
+The estimates below come from the plan and are replaced by the trial synthesis counts in the table of
+``runs/README.rst`` once the levels are synthesized.
+
+============== ===================== ======================= ============ ==========================
+Level          Cells (estimate)      Macros                  Utilization  Core (estimate)
+============== ===================== ======================= ============ ==========================
+lane_slice     68,000 (8,200 um2)    4 x fakeram_256x128     62 %         156 x 142 um
+operand_xbar   45,000 (5,000 um2)    none                    60 %         85 x 96 um
+exec_cluster   22,000 own            5 partitions            not a target centre regions and channels
+============== ===================== ======================= ============ ==========================
+
+A fakeram_256x128 is 16.72 x 84 um (1,404 um2) with all its pins on the west edge on M4.
+
+Floorplan
+---------
+
+The neighbours fix the strip height. We take it as 150 um; it is the integration input that this plan rests
+on. From west to east the strip holds u_slice0, u_slice1, a centre column, u_slice2 and u_slice3, with 10 um
+channels between them and 2 um of top-level margin on all four sides:
+
+=============== ============== ======================================
+Item            x (um)         Width (um)
+=============== ============== ======================================
+margin          0 to 2         2
+u_slice0        2 to 162       160
+channel         162 to 172     10
+u_slice1        172 to 332     160
+channel         332 to 342     10
+centre column   342 to 431     89
+channel         431 to 441     10
+u_slice2 (MY)   441 to 601     160
+channel         601 to 611     10
+u_slice3 (MY)   611 to 771     160
+margin          771 to 773     2
+=============== ============== ======================================
+
+The strip is 773 x 150 um, an aspect of 5.2 against the required 4.5. Slices stand from y = 2 to 148 um. The
+aspect of 4.5 at 150 um needs 675 um, which holds while a slice core at 62 % stays above 137 um wide, that is
+while a slice's standard cells exceed about 7,200 um2.
+
+Inside a slice the four SRAMs stand in one row along the north edge, unrotated (R0 or MY) so that their pin
+edges face east or west, each with an 18 um pin-access channel beside its pin edge. M1 to M4 are blocked over
+the macros. The lanes fill the south half in four columns, close to the L1 pins on the south edge. The ctl_ and
+xb_ pins sit on the slice's east edge below the SRAM band. Slices 2 and 3 are placed mirrored (MY), so one
+abstract faces the centre from both sides.
+
+The centre column has a top-level region in the north for issue, decode and the collector control next to the
+issue pins, the crossbar in the middle, and a top-level region in the south for the L1 control, next to the L1
+control pins. The clock enters at the north centre.
+
+Routing layers are M1 to M5 in the slices, M1 to M6 in the crossbar and M1 to M7 at the top. The top crosses
+the inner slices on M6 and M7, and the crossbar only on M7. Top-level repeaters stand only in the channels and
+the centre regions.
+
+Power grid
+----------
+
+All levels use M1 and M2 rails. Slices add M5 straps, which cross the SRAMs' M4 supply pins and are the
+slice's supply pins. The crossbar adds M5 and M6 straps with its pins on M6. The top adds M6 over the slices and
+M7 everywhere, with its supply pins on M7. The static IR-drop limit of 3 % per rail is shared as 1.5 % for the
+top and 1.5 % inside each partition, since their drops add. Each bank SRAM is taken at 3 mW.
+
+Clock and reset
+---------------
+
+There is one clock, ``clk``: 833 ps in function (one eighth of the LPDDR5X-9600 data rate) and 10 ns in scan
+shift. There are no other clocks and no crossings. The top's clock tree is balanced against each partition's
+insertion delay, so that the registers on both sides of every partition boundary see the same arrival.
+
+Clock gates sit per lane (4 per slice) and per collector (8 per slice), as the ICG cell behind ``clock_gate``
+with its test enable on ``scan_en``.
+
+``rst_n`` is registered three times in the centre, and the second register drives every partition's ``ctl_rst``,
+whose first register inside the partition is the partition's internal reset. The centre uses its third
+register, so all parts leave reset at the same edge. ASAP7's scan flip-flops have no asynchronous reset, which is
+why the reset is synchronous.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop, swapped in after the floorplan and stitched by location after a first
+global placement. Chains are 4 per slice, 2 in the crossbar and 2 at the top, 20 at the top ports
+(``scan_in[19:0]``, ``scan_out[19:0]``): slice k uses bits 4k to 4k+3, the crossbar 16 and 17, the top 18 and 19.
+
+Budgets
+-------
+
+================================ ===========================================================================
+Item                             Budget
+================================ ===========================================================================
+issue ports                      330 ps outside, so 478 ps inside after 25 ps of uncertainty
+L1 ports                         375 ps outside, 433 ps inside
+partition ports                  550 ps outside at every ctl_, xb_, row and opd port: 258 ps inside each
+                                 partition and 292 ps for the top-level wire between two port registers
+slice L1 pins                    the top's 375 ps plus 20 ps for the 2 um top wire to the die edge, so
+                                 395 ps outside and 413 ps inside
+SRAM read                        218 ps clock to output in the typical-only view, 240 ps with the 10 %
+                                 derate, 50 ps setup
+broadcast latency                6 cycles allowed, 5 built (grant to the lane's queue head)
+MMA, four tiles over k = 16      272 cycles allowed, 270 built
+SLVT share                       at most 28 % of cells at each level
+================================ ===========================================================================
+
+The top-level wire over one slice (about 160 um of M6 from a strong buffer) takes about 70 ps, well inside its
+292 ps. Timing figures that rest on the SRAM's typical-only view are estimates.
+
+Sign-off plan
+-------------
+
+Each level has ``signoff/NAME.toml``, which includes the locked ``signoff/NAME.limits.toml``. The partitions
+are tested where they stand, by the top-level testbench. The workload run prints ``FIGURE mma_cycles`` and
+``FIGURE fma_issue_stalls``. Our own scripts cover flat timing across both levels, the scan shift through every
+chain, a four-state reset check, utilization, channel widths, the SLVT share, clock skew and insertion delay,
+the broadcast latency and the floorplan and pin rules.
