@@ -117,8 +117,9 @@ a[1:0] xor a[3:2] when mode[w] = 1, at row a[9:2]. A row of a bank holds one reg
 
 After reset base[w] = 128 w and mode[w] = 0 for every warp. CFG changes one warp. Because base is a multiple
 of 4 and both modes permute the four banks inside a row, warps whose windows [base, base + 127] do not overlap
-never share a register, whatever their modes. Overlapping windows are allowed; the warps then share those
-registers.
+never share a register, whatever their modes. Overlapping windows are allowed. Warps of equal mode then
+share the registers of the overlap; warps of different modes map the overlap to different places, so each
+may see the other's values under other register numbers.
 
 The register file has no reset. A register that was never written reads an unknown value.
 
@@ -170,7 +171,7 @@ measures; a scheduler may rely on the first three.
 - Lane time. An MMA_STEP occupies each lane for 4 cycles. A step on a tile whose previous update of the same
   accumulator is still in the 5-stage pipeline waits for it, so steps on one tile back to back take 5 cycles
   each, and steps over four tiles in turn take 4.
-- Loads. One L1 request leaves at most every 3 cycles; up to 8 loads may be outstanding.
+- Loads. One L1 request leaves at most every 4 cycles; up to 8 loads may be outstanding.
 - Bank wait bound. While any request has waited 4 cycles for bank b, no new write to b is started. A load
   response therefore reaches its bank within 10 cycles, twice when its write needs the old value, and
   l1_rsp_ready is high again at most 26 cycles after the edge that took a response. A collector's read of bank
@@ -198,6 +199,7 @@ logic enters and leaves reset in the same cycle, three cycles after the pin.
 busy and completion
 -------------------
 
-issue_warp_busy[w] is high from the edge after warp w's instruction is taken until the edge after its last
-effect: the register write of FMA, LD and MMA_READ, the last accumulator write of MMA_STEP and MMA_ZERO, the L1
+issue_warp_busy[w] is a register. It rises at the second edge after warp w's instruction is taken (a
+scheduler that samples it at the first edge still sees the old value) and falls at the edge after the
+instruction's last effect: the register write of FMA, LD and MMA_READ, the last accumulator write of MMA_STEP and MMA_ZERO, the L1
 transfer of ST. A NOP sets nothing. CFG holds the busy bit of its warp until it takes effect.

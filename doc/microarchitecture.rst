@@ -65,8 +65,8 @@ entry j of the same warp:
 - dep_w[i][j] when i reads a register that j writes (RAW) or writes one that j writes (WAW),
 - dep_r[i][j] when i writes a register that j reads (WAR).
 
-Memory operations (LD, ST) also get dep_r on every older memory operation of any warp, which keeps L1 requests
-in issue order. MMA_ZERO, MMA_STEP and MMA_READ need no such bit: the copies dispatch that class in age order.
+Memory operations (LD, ST) and the MMA class (MMA_ZERO, MMA_STEP, MMA_READ) need no entry for their order,
+since the copies dispatch each of these classes oldest first.
 
 dep_w[i][j] clears when j completes, and dep_r[i][j] when j dispatches (its reads are done). The centre releases
 collector c (entry i) in the cycle its two vectors are zero; the release reaches the copies one cycle later on
@@ -87,13 +87,14 @@ When the centre's copy dispatches an LD or ST (event in cycle D), the slices loa
 address (a + sext(imm)) and store data into their L1 output registers, and the centre loads l1_req_valid,
 write, mask and tag; all appear at the ports in cycle D+1. The centre picks the lowest free tag for a load and
 records entry, bank, row and mask. When the request is taken, the centre sets ``ctl_l1_done``, and the copies
-free the slot one cycle later. The slices' output registers hold their value until the next dispatch, so no
+free the slot at the edge that takes it, so requests leave at most every 4 cycles. The slices' output registers hold their value until the next dispatch, so no
 ready signal needs to reach them.
 
 A response taken at the edge ending cycle t is in the slices' first data register (d1) after that edge, and in
 the second (d2) one edge later. The centre looks the tag up in cycle t+1 and loads ``ctl_lr_*`` at the end of
-t+1. At the end of t+2 the copies note the load return and each slice loads its hold register from d2. From cycle
-t+3 the copies arbitrate the return: a read of the old word first when ``ctl_lr_rmw`` is set (the slice merges
+t+1. At the end of t+2 the copies note the load return. Each slice's hold register follows d2 while no return
+is pending and stops when one is, so it holds the response from then on, and no ctl_ pin has to enable 128
+flip-flops. From cycle t+3 the copies arbitrate the return: a read of the old word first when ``ctl_lr_rmw`` is set (the slice merges
 it into the hold register under its four mask bits), then the write. l1_rsp_ready falls after the edge that takes
 a response and rises again after the edge of the return's write. A tag that is not outstanding produces no
 ctl_lr command and l1_rsp_ready rises again at once.
@@ -142,7 +143,9 @@ row register (MMA_STEP), or the load return's merge.
 Dispatch
 ~~~~~~~~
 
-At most one FMA, LD or ST dispatches a cycle, the oldest eligible:
+At most one FMA, LD or ST dispatches a cycle, the oldest eligible. The choice is made in the cycle before and
+registered, so the wait counter's hold is applied to it from a count of 3; in effect no FMA write to a bank
+starts once a request has waited 4 cycles for it. The rules for the choice:
 
 - its reads are done and the last read data has been loaded (the last grant was two or more cycles ago),
 - FMA: its destination bank is not held by the wait counter,
@@ -166,8 +169,9 @@ at the end of g+4. Each cycle the sequencer starts at most one operation into st
 
 - an FMA from the lane input register, which has priority,
 - else the next sub-operation k of the queue head MMA_STEP or MMA_ZERO, when no earlier update of accumulator
-  (t, k) is in stages 1 to 4 (the interlock; stage 1 reads the accumulator and stage 5 writes it). After k = 3
-  the head leaves the queue and its data credit returns.
+  (t, k) is in stages 1 to 4 (the interlock; stage 1 reads the accumulator and stage 5 writes it, and a result
+  that stage 5 registers in the same cycle is forwarded). After k = 3 the head leaves the queue and its data
+  credit returns. Like dispatch, the sequencer decides one cycle ahead and registers its choice.
 
 An MMA_READ at the head starts in cycle r when no update of its tile is in stages 1 to 5 and its write banks are
 free of the write stage in r+1 and not held. The lanes read the accumulators in r and the write stage r+1 writes
