@@ -1,0 +1,116 @@
+# Execution cluster: synthesis and layout of every level
+
+include tools/tools.mk
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+BUILD      := build
+PARTITIONS := lane_slice operand_xbar
+LEVELS     := $(PARTITIONS) exec_cluster
+STAGES     := floorplan grid scan place stitch repair detail
+CORNERS    := SS TT FF
+
+RTL_DIR ?= rtl
+RTL      = $(sort $(wildcard $(RTL_DIR)/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+
+black_boxes_exec_cluster := $(PARTITIONS)
+macro_lef_lane_slice     := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+macro_lef_exec_cluster   := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/abstract/$(p).lef)
+abstracts_exec_cluster   := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/abstract/$(p).lef $(BUILD)/$(p)/abstract/$(p).SS.lib)
+
+.PHONY: all-place FORCE
+all-place: $(foreach level,$(LEVELS),place-$(level))
+
+# Content stamps
+# A stamp is rewritten only when the contents of its inputs, or the words given, change, so a stage
+# reruns only then.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(1)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Synthesis
+define synthesis_rules
+$(BUILD)/$(1)/synth/inputs.sha: $$(RTL) constraints/$(1).func.sdc tools/synth.tcl FORCE
+	$$(call stamp,$(SYNTH_EFFORT) $$(black_boxes_$(1)))
+
+$(BUILD)/$(1)/synth/netlist.v: $(BUILD)/$(1)/synth/inputs.sha
+	$$(call run_synthesis,$(1),$$(RTL),constraints/$(1).func.sdc,$$(@D),$$(black_boxes_$(1)))
+
+.PHONY: synth-$(1)
+synth-$(1): $(BUILD)/$(1)/synth/netlist.v
+	@cat $(BUILD)/$(1)/synth/results.rpt $(BUILD)/$(1)/synth/vt.rpt
+endef
+
+# Layout stages, each from the result of the one before
+define stage_rules
+$(BUILD)/$(1)/$(2)/inputs.sha: $(3) flow/setup.tcl flow/$(2).tcl flow/$(1).tcl constraints/$(1).func.sdc $(4) FORCE
+	$$(call stamp)
+
+$(BUILD)/$(1)/$(2)/$(2).odb: $(BUILD)/$(1)/$(2)/inputs.sha
+	$$(call run_layout,$(1),$(2),$(3),$$(@D))
+endef
+
+previous_grid   := floorplan
+previous_scan   := grid
+previous_place  := scan
+previous_stitch := place
+previous_repair := stitch
+previous_detail := repair
+
+# stage_input: level, stage
+stage_input = $(if $(previous_$(2)),$(BUILD)/$(1)/$(previous_$(2))/$(previous_$(2)).odb,$(BUILD)/$(1)/synth/netlist.v)
+
+define level_rules
+$(call synthesis_rules,$(1))
+
+runs/$(1)/placed.png: $(BUILD)/$(1)/detail/detail.odb
+	@mkdir -p $$(@D)
+	LEVEL=$(1) PICTURE_DEF=$(BUILD)/$(1)/detail/detail.def PICTURE=$$@ $(VIEWER) flow/picture.tcl > $(BUILD)/$(1)/detail/picture.log 2>&1
+
+# Global routing of the placed level, for its congestion
+$(BUILD)/$(1)/congestion/inputs.sha: $(BUILD)/$(1)/detail/detail.odb flow/setup.tcl flow/congestion.tcl flow/$(1).tcl FORCE
+	$$(call stamp)
+
+$(BUILD)/$(1)/congestion/congestion.rpt: $(BUILD)/$(1)/congestion/inputs.sha
+	$$(call run_layout,$(1),congestion,$(BUILD)/$(1)/detail/detail.odb,$$(@D))
+
+.PHONY: congestion-$(1)
+congestion-$(1): $(BUILD)/$(1)/congestion/congestion.rpt
+	@grep -A9 "Final congestion" $(BUILD)/$(1)/congestion/congestion.log
+
+.PHONY: check-floorplan-$(1)
+check-floorplan-$(1): $(BUILD)/$(1)/detail/detail.odb
+	python3 scripts/check_floorplan.py $(1) $(BUILD)/$(1)/detail/detail.def $$(addprefix --lef ,$$(macro_lef_$(1)))
+
+.PHONY: floorplan-$(1) place-$(1)
+floorplan-$(1): $(BUILD)/$(1)/floorplan/floorplan.odb
+place-$(1): $(BUILD)/$(1)/detail/detail.odb runs/$(1)/placed.png
+	@cat $(BUILD)/$(1)/detail/wns.rpt $(BUILD)/$(1)/detail/tns.rpt $(BUILD)/$(1)/detail/area.rpt
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage),$(call stage_input,$(level),$(stage)),$(if $(filter floorplan,$(stage)),$(abstracts_$(level)))))))
+
+# Partition abstracts for the top: the LEF and one timing view a corner, each in a session of its own.
+# The views are written without the driving cell at the ports, which would count into every arc.
+define abstract_rules
+$(BUILD)/$(1)/abstract/inputs.sha: $(BUILD)/$(1)/detail/detail.odb flow/setup.tcl flow/abstract.tcl flow/$(1).tcl constraints/$(1).func.sdc FORCE
+	$$(call stamp)
+
+$(BUILD)/$(1)/abstract/$(1).lef: $(BUILD)/$(1)/abstract/inputs.sha
+	grep -v set_driving_cell constraints/$(1).func.sdc > $$(@D)/view.sdc
+	$$(call run_layout,$(1),abstract,$(BUILD)/$(1)/detail/detail.odb,$$(@D),VIEW=lef SDC=$$(@D)/view.sdc,lef)
+	$$(foreach corner,$(CORNERS),$$(call run_layout,$(1),abstract,$(BUILD)/$(1)/detail/detail.odb,$$(@D),VIEW=lib CORNER=$$(corner) SDC=$$(@D)/view.sdc,$$(corner)) && ) true
+
+.PHONY: abstract-$(1)
+abstract-$(1): $(BUILD)/$(1)/abstract/$(1).lef
+
+$(foreach corner,$(CORNERS),$(BUILD)/$(1)/abstract/$(1).$(corner).lib): $(BUILD)/$(1)/abstract/$(1).lef ;
+endef
+
+$(foreach partition,$(PARTITIONS),$(eval $(call abstract_rules,$(partition))))
+
+# Equivalence of each level's last netlist with the RTL
+include tools/equiv.mk

@@ -1,0 +1,76 @@
+# exec_cluster layout settings
+
+set macro_lef [list build/lane_slice/abstract/lane_slice.lef build/operand_xbar/abstract/operand_xbar.lef]
+set macro_liberty [list build/lane_slice/abstract/lane_slice.$corner.lib \
+                        build/operand_xbar/abstract/operand_xbar.$corner.lib]
+
+# Floorplan
+# The strip holds, from the west, two slices, the centre column and two mirrored slices, with channels
+# of just under 10 um between them and 2 um margins. Each x keeps the partition's pins on the top's
+# tracks: a multiple of 0.048 um for R0, and 0.024 um off that for MY. The crossbar stands at the south
+# end of the centre column, level with the slices' crossbar pins, and the top's own logic fills the
+# column north of it. The core keeps about 1 um from the die edge, on the site and row grid.
+set die_area  {0 0 966.696 150}
+set core_area {1.026 1.08 965.628 148.77}
+set macro_places {
+    lane_slice {
+        {2.016 2.016 R0}
+        {227.04 2.016 R0}
+        {524.616 2.016 MY}
+        {749.64 2.016 MY}
+    }
+    operand_xbar {
+        {452.064 5.952 R0}
+    }
+}
+set macro_halo {1 1}
+set soft_blockages {}
+
+# Pins
+# Issue pins centred on the north edge above the centre column, with the clock, reset and scan ports
+# beside them on M7. Each slice's L1 pins lie straight below its own, and the rest of the L1 port is at
+# the south centre.
+set pin_groups {
+    {top M5 456.0 511.0 {issue_*}}
+    {top M7 453.0 482.86 {rst_n scan_en scan_in*}}
+    {top M7 482.86 483.86 {clk}}
+    {top M7 483.86 514.0 {scan_out*}}
+    {bottom M5 follow {} {l1_req_addr* l1_req_data* l1_rsp_data*}}
+    {bottom M5 470.0 497.0 {l1_req_valid l1_req_ready l1_req_write l1_req_mask* l1_req_tag* l1_rsp_valid l1_rsp_ready l1_rsp_tag*}}
+}
+
+# Power grid
+# M5 straps serve the top's own rows in the channels and the centre column, M6 straps run along the
+# strip and M7 straps across it, and the M7 straps are the supply pins. The slices' M5 pins meet the
+# M6 straps, and the crossbar's M6 pins meet the M7 straps.
+set grid_pin_layers {M7}
+set grid_straps {
+    {M5 0.12 0.072 5.4 1.5}
+    {M6 0.288 0.096 10.8 2.0}
+    {M7 0.544 0.096 10.8 2.0}
+}
+set grid_connects {
+    {M1 M2}
+    {M2 M5}
+    {M5 M6}
+    {M6 M7 {0.34 0.08}}
+}
+set macro_grids {
+    lane_slice {} {{M5 M6}}
+    operand_xbar {} {{M6 M7 {0.34 0.08}}}
+}
+
+# Placement
+# The top's long wires cross the slices on M6 and M7, so they are estimated on M6 rather than by the
+# platform's average, which is nearly three times as resistive.
+set signal_wire_layer M6
+set max_layer     M7
+set place_density 0.60
+
+# Scan chains
+# The top's own chains use bits 18 and 19. The other bits pass straight to the partitions.
+set scan_ports {18 19}
+
+# Repair
+# The slices' L1 pins lie 2 um above the top's own, so those wires get no buffers.
+set unbuffered_ports {l1_req_addr* l1_req_data* l1_rsp_data*}

@@ -1,0 +1,66 @@
+Runs
+====
+
+Each row is one run of the flow on the RTL of its day, from synthesis to detailed placement. Timing is
+at the slow corner (SS, 0.63 V, 100 C) in functional mode, with ideal clocks and wires estimated from the
+placement, so it is an estimate until the clock tree and routing exist. The SRAM has only a typical
+view, so every figure on an SRAM path is an estimate too. Overflow is the global router's total on the
+placed level (``make congestion-LEVEL``), before any clock tree. Area is that of all instances
+(cells, taps and macros) as the placer reports it, and cells count every instance of the placed level.
+The records beside this file tell the runs that decided something.
+
+Synthesis
+---------
+
+The counts are those of the RTL of run 11.
+
+=============== ======== ========== ============ ======== ======== ======== =======================
+Level           Cells    Registers  Area (um2)   LVT      RVT      SLVT     Note
+=============== ======== ========== ============ ======== ======== ======== =======================
+lane_slice      68,162   14,822     15,788       9.8 %    83.8 %   6.5 %    area with 4 SRAMs
+operand_xbar    9,899    2,650      1,504        21.3 %   57.9 %   20.8 %
+exec_cluster    15,198   3,253      2,092        5.6 %    86.1 %   8.3 %    partitions as boxes
+=============== ======== ========== ============ ======== ======== ======== =======================
+
+The whole cluster comes to 4 x 68,162 + 9,899 + 15,198 = 297,745 synthesized cells, against the
+plan's 340,000. The slice is close to its estimate in cells but has 10,300 um2 of standard cells
+against 8,200, and the crossbar is far below its 45,000 cells.
+
+Layout
+------
+
+===== ============== ============== ======== ======== ========= ========= ========== ========== =================
+Run   Level          Stage reached  WNS ps   TNS ps   Hold ps   Overflow  Area um2   Cells      Record
+===== ============== ============== ======== ======== ========= ========= ========== ========== =================
+1     lane_slice     detailed       +2.7     0        not read  not run   17,983     83,110     slice_outline
+2     lane_slice     detailed       -25.5    -2,416   not read  not run   18,061     not read   slice_outline
+2     operand_xbar   detailed       +73.5    0        not read  not run   2,006      not read   crossbar_outline
+2     exec_cluster   detailed       -146.0   -1,348   not read  not run   132,215    not read   top_scan_ports
+3     lane_slice     detailed       -17.8    -816     +19.4     2,491     18,019     84,471
+3     operand_xbar   detailed       +71.6    0        +19.4     not run   2,002      13,992
+3     exec_cluster   detailed       +73.7    0        +20.6     not run   132,368    23,409     top_scan_ports
+4     lane_slice     detailed       -6.4     -355     +18.9     3,398     18,070     84,715     slice_sram_gap
+5     lane_slice     detailed       -12.4    -808     +18.7     17,538    18,065     85,438     slice_sram_gap
+6     lane_slice     detailed       -6.4     -271     +15.5     3,358     18,079     84,455
+6     operand_xbar   detailed       +71.6    0        +19.4     16        2,002      13,992
+6     exec_cluster   detailed       +72.0    0        +21.8     1,175     132,430    23,607
+7     lane_slice     detailed       -191.9   -23,541  +25.8     388,343   18,175     85,997     slice_lane_regions
+8     lane_slice     detailed       +1.3     0        +14.7     13,838    17,751     79,754     slice_congestion
+8     operand_xbar   detailed       +71.6    0        +19.4     16        2,002      13,992
+8     exec_cluster   detailed       +51.5    0        +21.8     1,038     132,506    24,881
+9     lane_slice     detailed       +16.7    0        +19.6     6,652     17,800     80,289     slice_congestion
+10    lane_slice     detailed       +13.3    0        +20.2     2,607     17,643     79,616     slice_congestion
+11    lane_slice     detailed       +14.1    0        +17.3     9,113     17,798     80,287
+11    operand_xbar   detailed       +71.6    0        +19.4     16        2,002      13,992
+11    exec_cluster   detailed       +80.7    0        +21.1     1,370     132,414    23,487
+12    lane_slice     detailed       +7.8     0        +19.2     14,922    17,800     80,354     slice_congestion
+===== ============== ============== ======== ======== ========= ========= ========== ========== =================
+
+Run 1 used the plan's 160 um slice (81 % utilization). Runs 2 onwards use the 215 um slice and the
+62.6 x 58 um crossbar of the records. The RTL changed between most runs, so only the runs that placed one
+netlist several times compare directly: 4 and 5, 6 and 7, 8 to 10, and 11 and 12. The top's area
+includes its five partitions, whose outlines take 129,216 um2 of it.
+
+After run 11 the placed levels pass the floorplan check (``make check-floorplan-LEVEL``): utilization
+59.5 % for the slice and 59.2 % for the crossbar, every scan flop in 4, 2 and 2 chains, and the SLVT share
+at 6.4 % (slice), 0 % (crossbar) and 5.5 % (top) of the placed cells.
