@@ -7,7 +7,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 BUILD      := build
 PARTITIONS := lane_slice operand_xbar
 LEVELS     := $(PARTITIONS) exec_cluster
-STAGES     := floorplan grid scan place stitch repair detail
+STAGES     := floorplan grid scan place stitch repair detail clock global route final
 CORNERS    := SS TT FF
 
 RTL_DIR ?= rtl
@@ -45,12 +45,23 @@ endef
 
 # Layout stages, each from the result of the one before
 define stage_rules
-$(BUILD)/$(1)/$(2)/inputs.sha: $(3) flow/setup.tcl flow/$(2).tcl flow/$(1).tcl constraints/$(1).func.sdc $(4) FORCE
+$(BUILD)/$(1)/$(2)/inputs.sha: $(3) flow/setup.tcl flow/$(2).tcl flow/$(1).tcl constraints/$(1).func.sdc $(4) $(stage_files_$(2)) $(if $(stage_env_$(2)),constraints/$(1).shift.sdc) FORCE
 	$$(call stamp)
 
 $(BUILD)/$(1)/$(2)/$(2).odb: $(BUILD)/$(1)/$(2)/inputs.sha
-	$$(call run_layout,$(1),$(2),$(3),$$(@D))
+	$$(call $(if $(filter route,$(2)),run_routing,run_layout),$(1),$(2),$(3),$$(@D),$(stage_env_$(2)))
 endef
+
+# Behind the clock tree every stage times both corners, and those that repair hold both modes.
+after_tree      := CORNERS="SS FF"
+stage_env_clock  := $(after_tree) MODES="func shift"
+stage_env_global := $(after_tree) MODES="func shift"
+stage_env_route  := $(after_tree) MODES="func shift"
+stage_env_final  := $(after_tree) MODES="func shift"
+stage_files_clock  := flow/report.tcl
+stage_files_global := flow/report.tcl
+stage_files_route  := flow/report.tcl
+stage_files_final  := flow/report.tcl
 
 previous_grid   := floorplan
 previous_scan   := grid
@@ -58,6 +69,10 @@ previous_place  := scan
 previous_stitch := place
 previous_repair := stitch
 previous_detail := repair
+previous_clock  := detail
+previous_global := clock
+previous_route  := global
+previous_final  := route
 
 # stage_input: level, stage
 stage_input = $(if $(previous_$(2)),$(BUILD)/$(1)/$(previous_$(2))/$(previous_$(2)).odb,$(BUILD)/$(1)/synth/netlist.v)
@@ -114,3 +129,6 @@ $(foreach partition,$(PARTITIONS),$(eval $(call abstract_rules,$(partition))))
 
 # Equivalence of each level's last netlist with the RTL
 include tools/equiv.mk
+
+# Continuous integration
+include ci.mk
