@@ -60,7 +60,6 @@ stage_env_route  := $(after_tree) MODES="func shift"
 stage_env_final  := $(after_tree) MODES="func shift"
 stage_files_clock  := flow/report.tcl
 stage_files_global := flow/report.tcl
-stage_files_route  := flow/report.tcl
 stage_files_final  := flow/report.tcl
 
 previous_grid   := floorplan
@@ -132,3 +131,6 @@ include tools/equiv.mk
 
 # Continuous integration
 include ci.mk
+
+# Reference model and testbench
+include tests/bench.mk

@@ -1,0 +1,1 @@
+"""Functional reference model of the Koudougou-RF execution cluster."""
