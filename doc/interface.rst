@@ -162,7 +162,9 @@ measures; a scheduler may rely on the first three.
   different banks and none of them lies in the bank that the FMA taken 8 cycles earlier writes. Such a stream
   issues every cycle with no stall. For a stream of one bank pattern this is the rule that the three sources
   and the destination lie in four different banks. The accumulate form d = a x b + d reads and writes one bank,
-  so a stream of it runs at one FMA every 2 cycles.
+  so a stream of it runs at one FMA every 2 cycles. A mask whose four bits for some slice are mixed (0x7FFF,
+  say) makes the FMA read its old destination too, so it needs four banks for reads and is never
+  conflict-free; masks of whole slices (0xFFFF, 0x0FFF, 0x0000) keep the rule above.
 - MMA. Four 8 x 8 tiles over k = 16 take 64 MMA_STEPs in tile-interleaved order (tile 0, 1, 2, 3, 0, ...),
   the first four with the clear bit, followed by one aligned MMA_READ per tile. From the edge that takes the
   first MMA_STEP to the edge at which issue_warp_busy[w] is first sampled low, at most 272 cycles pass
@@ -170,7 +172,8 @@ measures; a scheduler may rely on the first three.
   cycle, otherwise one register a cycle.
 - Lane time. An MMA_STEP occupies each lane for 4 cycles. A step on a tile whose previous update of the same
   accumulator is still in the 5-stage pipeline waits for it, so steps on one tile back to back take 5 cycles
-  each, and steps over four tiles in turn take 4.
+  each, and steps over four tiles in turn take 4. One tile over k = 16 (16 steps and an MMA_READ) therefore
+  takes at most 96 cycles from the first step's issue to the fall of issue_warp_busy.
 - Loads. One L1 request leaves at most every 4 cycles; up to 8 loads may be outstanding.
 - Bank wait bound. While any request has waited 4 cycles for bank b, no new write to b is started. A load
   response therefore reaches its bank within 10 cycles, twice when its write needs the old value, and
@@ -183,8 +186,9 @@ Reset
 ``rst_n`` is sampled on every rising edge. It reaches every partition through three register stages, so all
 logic enters and leaves reset in the same cycle, three cycles after the pin.
 
-- From the edge at which rst_n is first sampled low, issue_ready, l1_rsp_ready and l1_req_valid are low, and
-  no word is taken at that edge. They stay low until every partition has left reset: if rst_n is sampled high
+- issue_ready, l1_rsp_ready and l1_req_valid are registers that fall at the edge at which rst_n is first
+  sampled low, and no word or response is taken at that edge, although the ready signals were still high
+  before it. They stay low until every partition has left reset: if rst_n is sampled high
   again at edge h, issue_ready and l1_rsp_ready rise at edge h + 3, so a word can be taken at edge h + 4.
 - Reset clears every instruction in flight, every outstanding load tag, the accumulators' pipeline state and
   the configuration (base and mode back to their reset values). Accumulator values, registers and the SRAMs
@@ -199,7 +203,7 @@ logic enters and leaves reset in the same cycle, three cycles after the pin.
 busy and completion
 -------------------
 
-issue_warp_busy[w] is a register. It rises at the second edge after warp w's instruction is taken (a
-scheduler that samples it at the first edge still sees the old value) and falls at the edge after the
-instruction's last effect: the register write of FMA, LD and MMA_READ, the last accumulator write of MMA_STEP and MMA_ZERO, the L1
+issue_warp_busy[w] is a register. It is set at the first edge after the edge that takes an instruction of
+warp w, so a scheduler that samples it at that edge still sees the old value, and it is cleared at the first
+edge after the instruction's last effect: the register write of FMA, LD and MMA_READ, the last accumulator write of MMA_STEP and MMA_ZERO, the L1
 transfer of ST. A NOP sets nothing. CFG holds the busy bit of its warp until it takes effect.
