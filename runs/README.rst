@@ -54,11 +54,16 @@ Run   Level          Stage reached  WNS ps   TNS ps   Hold ps   Overflow  Area u
 11    operand_xbar   detailed       +71.6    0        +19.4     16        2,002      13,992
 11    exec_cluster   detailed       +80.7    0        +21.1     1,370     132,414    23,487
 12    lane_slice     detailed       +7.8     0        +19.2     14,922    17,800     80,354     slice_congestion
+13    lane_slice     detailed       +14.1    0        not read  not run   17,798     not read   commit 2f3a058
+13    operand_xbar   detailed       +71.6    0        not read  not run   2,002      not read   commit 2f3a058
+13    exec_cluster   detailed       +80.7    0        not read  not run   132,414    not read   commit 2f3a058
 ===== ============== ============== ======== ======== ========= ========= ========== ========== =================
 
 Run 1 used the plan's 160 um slice (81 % utilization). Runs 2 onwards use the 215 um slice and the
 62.6 x 58 um crossbar of the records. The RTL changed between most runs, so only the runs that placed one
-netlist several times compare directly: 4 and 5, 6 and 7, 8 to 10, and 11 and 12. The top's area
+netlist several times compare directly: 4 and 5, 6 and 7, 8 to 10, and 11 and 12. Run 13 is the flow
+from a clean build folder on commit 2f3a058 (``make -j2 all-place``, 58 s); it gives run 11's figures
+again, and the README quotes it. The top's area
 includes its five partitions, whose outlines take 129,216 um2 of it.
 
 After run 11 the placed levels pass the floorplan check (``make check-floorplan-LEVEL``): utilization
