@@ -43,16 +43,21 @@ targets together at a 150 um height, so it is not implemented and would need its
 Sizes
 -----
 
-The estimates below come from the plan and are replaced by the trial synthesis counts in the table of
-``runs/README.rst`` once the levels are synthesized.
+The plan estimated 68,000 cells a slice, 45,000 for the crossbar and 22,000 of the top's own. Trial synthesis
+at the slow corner gave the counts below (``runs/README.rst``, run 13). The slice lands near its estimate in
+cells but not in area, since a third of its cells are flip-flops (collector operands, accumulators, the MMA
+queue and the lane pipelines). The crossbar is far smaller than planned, because the MMA pattern leaves only 16
+distinct word selections. LANES stays at 4: it is the planned value, and 2 would miss the outline and
+utilization targets together. The whole cluster comes to about 298,000 synthesized cells against the
+requirements' 340,000, and no logic is added to reach a size.
 
-============== ===================== ======================= ============ ==========================
-Level          Cells (estimate)      Macros                  Utilization  Core (estimate)
-============== ===================== ======================= ============ ==========================
-lane_slice     68,000 (8,200 um2)    4 x fakeram_256x128     62 %         156 x 142 um
-operand_xbar   45,000 (5,000 um2)    none                    60 %         85 x 96 um
-exec_cluster   22,000 own            5 partitions            not a target centre regions and channels
-============== ===================== ======================= ============ ==========================
+============== ============ ============== ======================= ============ ==========================
+Level          Cells        Std-cell area  Macros                  Utilization  Die
+============== ============ ============== ======================= ============ ==========================
+lane_slice     68,162       10,170 um2     4 x fakeram_256x128     62 %         215.04 x 146 um
+operand_xbar   9,899        1,504 um2      none                    60 %         62.592 x 58.05 um
+exec_cluster   15,198 own   2,092 um2      5 partitions            not a target 966.696 x 150 um
+============== ============ ============== ======================= ============ ==========================
 
 A fakeram_256x128 is 16.72 x 84 um (1,404 um2) with all its pins on the west edge on M4.
 
@@ -60,49 +65,54 @@ Floorplan
 ---------
 
 The neighbours fix the strip height. We take it as 150 um; it is the integration input that this plan rests
-on. From west to east the strip holds u_slice0, u_slice1, a centre column, u_slice2 and u_slice3, with 10 um
-channels between them and 2 um of top-level margin on all four sides:
+on. A slice core at 60 % after placement, which leaves room for the clock tree and hold buffers below the
+62 % target, needs 211 um of width at 141.75 um of core height, so a slice is 215.04 um wide (a multiple of
+the M4 and M5 pitch, so that mirrored copies keep their pins on the top's tracks). From west to east:
 
-=============== ============== ======================================
-Item            x (um)         Width (um)
-=============== ============== ======================================
-margin          0 to 2         2
-u_slice0        2 to 162       160
-channel         162 to 172     10
-u_slice1        172 to 332     160
-channel         332 to 342     10
-centre column   342 to 431     89
-channel         431 to 441     10
-u_slice2 (MY)   441 to 601     160
-channel         601 to 611     10
-u_slice3 (MY)   611 to 771     160
-margin          771 to 773     2
-=============== ============== ======================================
+=============== ==================== ============
+Item            x (um)               Width (um)
+=============== ==================== ============
+margin          0 to 2.016           2.016
+u_slice0        2.016 to 217.056     215.04
+channel         217.056 to 227.04    9.984
+u_slice1        227.04 to 442.08     215.04
+channel         442.08 to 452.064    9.984
+centre column   452.064 to 514.656   62.592
+channel         514.656 to 524.616   9.96
+u_slice2 (MY)   524.616 to 739.656   215.04
+channel         739.656 to 749.64    9.984
+u_slice3 (MY)   749.64 to 964.68     215.04
+margin          964.68 to 966.696    2.016
+=============== ==================== ============
 
-The strip is 773 x 150 um, an aspect of 5.2 against the required 4.5. Slices stand from y = 2 to 148 um. The
-aspect of 4.5 at 150 um needs 675 um, which holds while a slice core at 62 % stays above 137 um wide, that is
-while a slice's standard cells exceed about 7,200 um2.
+The strip is 966.696 x 150 um, an aspect of 6.4 against the required 4.5. Slices stand from y = 2.016 um.
 
 Inside a slice the four SRAMs stand in one row along the north edge, unrotated (R0 or MY) so that their pin
-edges face east or west, each with an 18 um pin-access channel beside its pin edge. M1 to M4 are blocked over
-the macros. The lanes fill the south half in four columns, close to the L1 pins on the south edge. The ctl_ and
-xb_ pins sit on the slice's east edge below the SRAM band. Slices 2 and 3 are placed mirrored (MY), so one
+edges face east or west. Banks 0 and 3 stand at the core's west and east edges and banks 1 and 2 back to back
+in the middle, so each pair faces a 72 um channel that holds that pair's bank logic. The first 6 um beside each
+pin edge are a soft keep-out for pin access. M1 to M4 are blocked over the macros. The lanes are placed freely
+in the south half: fencing them into four columns cost 190 ps and overflowed (``runs/slice_lane_regions.rst``).
+The ctl_ and xb_ pins sit on M4 on the slice's east edge below the SRAM band, ctl_ above xb_, and the L1 pins
+on M5 on the south edge, a quarter under each thread's lane. Slices 2 and 3 are placed mirrored (MY), so one
 abstract faces the centre from both sides.
 
-The centre column has a top-level region in the north for issue, decode and the collector control next to the
-issue pins, the crossbar in the middle, and a top-level region in the south for the L1 control, next to the L1
-control pins. The clock enters at the north centre.
+The crossbar's height is set by its side pins: the outer slice's 642 signals on M6 at 73 % of the tracks need
+55 um. Its width follows from 60 % utilization. It stands at the south end of the centre column, where its M4
+side pins are level with the inner slices' crossbar pins, so those wires cross the channels straight. The top's
+own logic fills the column north of the crossbar (62.6 x 83 um), next to the issue pins, and the L1 control
+wires reach their south pins through the channels (``runs/crossbar_outline.rst``).
 
 Routing layers are M1 to M5 in the slices, M1 to M6 in the crossbar and M1 to M7 at the top. The top crosses
 the inner slices on M6 and M7, and the crossbar only on M7. Top-level repeaters stand only in the channels and
-the centre regions.
+the centre column.
 
 Power grid
 ----------
 
 All levels use M1 and M2 rails. Slices add M5 straps, which cross the SRAMs' M4 supply pins and are the
-slice's supply pins. The crossbar adds M5 and M6 straps with its pins on M6. The top adds M6 over the slices and
-M7 everywhere, with its supply pins on M7. The static IR-drop limit of 3 % per rail is shared as 1.5 % for the
+slice's supply pins. The crossbar adds M5 and M6 straps with its pins on M6. The top adds M5 and M6 straps in
+its own regions, M6 over the slices and M7 everywhere, with its supply pins on M7; without the M5 and M6 straps
+the M7 straps in the channels were not joined to the rest of the grid. The static IR-drop limit of 3 % per rail is shared as 1.5 % for the
 top and 1.5 % inside each partition, since their drops add. Each bank SRAM is taken at 3 mW.
 
 Clock and reset
@@ -146,7 +156,7 @@ MMA, four tiles over k = 16      272 cycles allowed, 270 built
 SLVT share                       at most 28 % of cells at each level
 ================================ ===========================================================================
 
-The top-level wire over one slice (about 160 um of M6 from a strong buffer) takes about 70 ps, well inside its
+The top-level wire over one slice (about 215 um of M6 from a strong buffer) takes about 90 ps, well inside its
 292 ps. Timing figures that rest on the SRAM's typical-only view are estimates.
 
 Sign-off plan
