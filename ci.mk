@@ -5,8 +5,11 @@ CI_LEVELS   := lane_slice operand_xbar exec_cluster
 CI_OUT      := $(BUILD)/ci
 CI_FUNCTION ?= lock,design,bench,mutants
 
-CI_STEPS := $(foreach level,$(CI_LEVELS),function-$(level)) flow \
-            $(foreach level,$(CI_LEVELS),flow-check-$(level) floorplan-$(level) early-$(level) equiv-$(level))
+CI_CHECKS := scan-shift reset-x latency slvt outline ir-split flat-timing clock
+
+CI_STEPS := bench-sim $(foreach level,$(CI_LEVELS),function-$(level)) flow \
+            $(foreach level,$(CI_LEVELS),flow-check-$(level) floorplan-$(level) early-$(level) equiv-$(level)) \
+            $(addprefix own-,$(CI_CHECKS))
 
 .PHONY: ci
 ci:
@@ -43,3 +46,16 @@ ci-step-early-%:
 # The last netlist of the flow against the RTL
 ci-step-equiv-%:
 	$(MAKE) --no-print-directory equiv-$*
+
+# The testbench in the team's simulator
+ci-step-bench-sim:
+	$(MAKE) --no-print-directory bench-sim
+
+# The project's own checks; one that fails passes here only while signoff/pending lists it by name
+ci-step-own-%:
+	@if $(MAKE) --no-print-directory check-$*; then true; \
+	elif grep -q "^$* " signoff/pending; then echo "check-$* fails and is listed in signoff/pending"; \
+	else exit 1; fi
+
+# The project's own checks
+include checks.mk

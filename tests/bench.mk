@@ -1,4 +1,7 @@
-# Testbench: case files from the model, and every run of design.json in the simulator
+# Testbench: case files from the model, and every run of design.json, in the team's simulator (four states,
+# and two states from a random start) and in Verilator, which sign-off uses
+
+include tools/bench.mk
 
 BENCH_BUILD ?= build/tb
 BENCH_RTL ?= rtl/cluster_pkg.sv $(sort $(filter-out rtl/cluster_pkg.sv,$(wildcard rtl/*.sv)))
@@ -8,7 +11,7 @@ BENCH_MODELS := tb/fakeram_256x128.sv $(BENCH_BUILD)/models/ICGx2_ASAP7_75t_R.v
 BENCH_SOURCES = $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB)
 BENCH_VERILATOR_FLAGS := --binary --timing -O2 -Wno-fatal --timescale 1ns/1ps --top-module exec_cluster_tb
 
-.PHONY: cases model-selftest bench bench-build
+.PHONY: cases model-selftest bench bench-build bench-sim
 
 cases:
 	PYTHONDONTWRITEBYTECODE=1 python3 -m model.cases
@@ -63,3 +66,20 @@ bench: bench-build
 			"$$(grep -E "^BENCH (PASS|FAIL)|%Error" $$log | tail -n 1)"' \
 		| sort | tee $(BENCH_BUILD)/summary.txt
 	@! grep -v "BENCH PASS$$" $(BENCH_BUILD)/summary.txt > /dev/null
+
+# The same runs in the team's simulator
+bench-sim:
+	@mkdir -p $(BENCH_BUILD)/logs/four_state $(BENCH_BUILD)/logs/sim_random_start
+	@printf '%s\n' $(BENCH_SOURCES) > $(BENCH_BUILD)/files.f
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+		> $(BENCH_BUILD)/runs.txt
+	@n=0; failed=0; while read -r plusargs; do \
+		n=$$((n + 1)); \
+		name=$$(echo "$$plusargs" | sed "s/+//g; s/ /,/g"); \
+		for variant in four_state random_start; do \
+			log=$(BENCH_BUILD)/logs/sim_$$variant/$$name.log; mkdir -p $$(dirname $$log); \
+			$(call run_bench_simulation,$(BENCH_BUILD)/files.f,$$plusargs,$$log,$$variant,$$n); \
+			printf "%-13s %-22s %s\n" $$variant $$name "$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -n 1)"; \
+		done; \
+	done < $(BENCH_BUILD)/runs.txt | tee $(BENCH_BUILD)/sim_summary.txt
+	@! grep -v "BENCH PASS$$" $(BENCH_BUILD)/sim_summary.txt > /dev/null
