@@ -55,3 +55,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after the first global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["xb_opd_valid"]
+reason = "the slice's own copy of the collector control knows when a row arrives; the crossbar's valid serves only the lockstep assertion in the RTL, which compares it with that expectation every cycle"
