@@ -3,7 +3,7 @@
 
 CI_LEVELS   := lane_slice operand_xbar exec_cluster
 CI_OUT      := $(BUILD)/ci
-CI_FUNCTION ?= lock,design,bench,mutants
+CI_FUNCTION ?= lock,design,bench,mutants,coverage
 
 CI_CHECKS := scan-shift reset-x latency slvt outline ir-split flat-timing clock
 
