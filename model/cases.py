@@ -11,6 +11,9 @@ from .cluster import THREADS, WARPS
 from .isa import NOP
 from .program import (HIGH, INDEX, INPUT_AREA, ONE, OUTPUT_AREA, SUPPORT_REGISTERS, ZERO, Program)
 
+# Blocks of the normalization sweep, below the input area so that the random mixes keep theirs
+SWEEP_AREA = 0x100
+
 COMMAND = "python3 -m model.cases"
 
 # Four-tile MMA limit of the interface specification, in cycles
@@ -191,6 +194,7 @@ def workload():
 
 class RandomMix:
     def __init__(self, seed, length):
+        self.seed = seed
         self.rng = random.Random(seed)
         self.program = Program("random_%d" % seed, COMMAND, seed)
         self.length = length
@@ -359,6 +363,38 @@ class RandomMix:
             program.fma(warp, result, a, b, c)
         program.dump(warp, results[(count - 1) // 80 * 80:])
 
+    def normalization_sweep(self, warp):
+        """FMAs whose addend cancels the top 24 bits of the product, leaving the product's low bits.
+
+        With a = 1 + u / 2^23, b = 1 + v / 2^23 and c = -(1 + (u + v) / 2^23), a and c scaled alike,
+        the sum is exactly u v / 2^46 times that scale, so the leading one of the sum lies wherever the
+        leading one of u v does. Every lane meets every position from bit 0 to bit 43 of the product.
+        """
+        program = self.program
+        rng = random.Random(1000 + self.seed)
+        areas = Areas(SWEEP_AREA, INPUT_AREA)
+        low, high, addend, factor = 8, 9, 10, 11
+        program.load_block(warp, low, [127 << 23 | 1] * THREADS, areas.take())
+        program.load_block(warp, high, [127 << 23 | 1 << 22] * THREADS, areas.take())
+        results = []
+        for v_shift, positions in ((0, 23), (22, 22)):
+            for k in range(positions):
+                factors = []
+                addends = []
+                for t in range(THREADS):
+                    top = (k + t) % positions
+                    u = 1 << top | rng.randrange(1 << top)
+                    sign = rng.randrange(2) << 31
+                    exponent = 127 + rng.randrange(-20, 21)
+                    factors.append(sign | exponent << 23 | u)
+                    addends.append((sign ^ 1 << 31) | exponent << 23 | (u + (1 << v_shift)))
+                program.load_block(warp, factor, factors, areas.take())
+                program.load_block(warp, addend, addends, areas.take())
+                result = 24 + len(results)
+                program.fma(warp, result, factor, high if v_shift else low, addend)
+                results.append(result)
+        program.dump(warp, results)
+
     def build(self):
         program = self.program
         for n, warp in enumerate(self.active):
@@ -386,6 +422,7 @@ class RandomMix:
 
         for warp in self.active:
             program.dump(warp, sorted(self.working[warp]))
+        self.normalization_sweep(self.active[1])
         program.finish()
         return program
 
@@ -454,9 +491,37 @@ def resets():
     traffic(20)
     model.reset()
 
-    # Last segment runs to the end and is checked in full
+    # One-cycle resets in a stream of MMA_STEPs, at four phases of the rows crossing the crossbar
+    for phase in range(4):
+        model.begin_segment(may_be_cut=True)
+        for step in range(16):
+            controls = dict(segment_start=1, first_take=1) if step == 0 else {}
+            if step == 8:
+                controls = dict(reset=1, reset_delay=phase, reset_length=1)
+            program.mma_step(0, step % 4, data[step % 8], clear=1 if step < 4 else 0, **controls)
+        model.reset()
+
+    # Reset while a load return waits for a bank that a stream of writes keeps busy. The reset
+    # follows the response at once, before the return has read the old word that its mixed masks
+    # need. The load rewrites the value its register holds, so only its inactive threads could change.
+    model.begin_segment(may_be_cut=True)
+    program.ld(0, data[7], program.reg(0, INDEX), sources[(0, data[7])], mask=0x3FF5, slow=1,
+               reset=1, reset_delay=0, reset_length=1, reset_on_response=1, segment_start=1, first_take=1)
+    bank3_destinations = pattern_registers(3, 6, skip=data[:8])
+    for n in range(160):
+        program.fma(1 + n % 3, bank3_destinations[(n // 3) % 6], data[0], data[1], data[2])
+    model.reset()
+
+    # Last segment runs to the end and is checked in full. It opens with two collectors, 0 and 1,
+    # that ask for bank 1 in the same cycle, the first request of that bank since the reset. Both wait
+    # for a slow load, and collector 0 holds a store, so the order of the two grants shows in the
+    # store's request. Nothing else is issued until they are done.
     model.begin_segment(may_be_cut=False)
-    program.fma(3, data[13], data[0], data[1], data[2], segment_start=1, first_take=1)
+    program.ld(0, data[9], program.reg(0, ZERO), sources[(0, data[9])], slow=1, segment_start=1,
+               first_take=1)
+    program.st(0, data[9], program.reg(0, ZERO), OUTPUT_AREA - 1024, gap=8)
+    program.fma(0, data[12], data[9], data[2], data[3])
+    program.fma(3, data[13], data[0], data[1], data[2], wait_idle=1)
     for warp in warps:
         for register in data[8:12]:
             program.fma(warp, register, data[0], data[1], data[2])
@@ -590,23 +655,37 @@ def banks():
         program.fma(n % WARPS, 10, 8, 9, 10, wait_idle=1 if n == 0 else 0, timer=1 if start or stop else 0,
                     timer_start=1 if start else 0, timer_stop_take=1 if stop else 0)
 
-    # Writes to bank 3 every cycle from warps 2 to 7, loads returning to bank 3 for warp 0, and
-    # warp 1 reading bank 3 now and then
-    stream_destinations = pattern_registers(3, 8, skip=(11,))
-    load_destinations = pattern_registers(3, 12, skip=(11,))[8:]
-    probe_destinations = [16, 20, 24, 28]
-    probes = 0
-    for n in range(360):
-        warp = 2 + n % 6
-        program.fma(warp, stream_destinations[(n // 6) % 8], 8, 9, 10, wait_idle=1 if n == 0 else 0)
-        if n % 24 == 5:
-            register = load_destinations[(n // 24) % len(load_destinations)]
-            mask = 0xFFFF if n % 48 == 5 else 0x3FF5
-            program.load_block(0, register, block(rng), areas.take(), mask=mask)
-        if n % 80 == 40 and probes < len(probe_destinations):
-            program.fma(1, probe_destinations[probes], 8, 9, 11, wait_warp=1, timer=2, timer_start=1,
-                        timer_stop_idle=1)
-            probes += 1
+    # Writes to one bank every cycle from warps 2 to 7, loads returning to that bank for warp 0, and
+    # warp 1 reading it now and then, for each bank in turn
+    streams = [(3, (8, 9, 10), 360, (8, 9, 11), [16, 20, 24, 28]),
+               (1, (8, 10, 11), 200, (8, 9, 11), [64, 68]),
+               (0, (9, 10, 11), 200, (8, 9, 11), [65, 69]),
+               (2, (8, 9, 11), 200, (8, 10, 11), [67, 71])]
+    stream_destinations = []
+    load_destinations = []
+    probe_destinations = []
+    for bank, sources, length, probe_sources, probe_registers in streams:
+        skip = tuple(r for r in range(8, 15) if r % 4 == bank)
+        destinations = pattern_registers(bank, 8, skip=skip)
+        returns = pattern_registers(bank, 12, skip=skip)[8:]
+        probes = 0
+        for n in range(length):
+            warp = 2 + n % 6
+            program.fma(warp, destinations[(n // 6) % 8], *sources, wait_idle=1 if n == 0 else 0)
+            if n % 24 == 5:
+                register = returns[(n // 24) % len(returns)]
+                mask = 0xFFFF if n % 48 == 5 else 0x3FF5
+                program.load_block(0, register, block(rng), areas.take(), mask=mask)
+            if n % 80 == 40 and probes < len(probe_registers):
+                program.fma(1, probe_registers[probes], *probe_sources, wait_warp=1, timer=2, timer_start=1,
+                            timer_stop_idle=1)
+                probes += 1
+            # A store of warp 0 behind each read, which may leave while the stream waits for the bank
+            if n % 80 == 44 and n < 80 * probes:
+                program.dump(0, [sources[0]], wait=False)
+        stream_destinations += destinations
+        load_destinations += returns
+        probe_destinations += probe_registers
 
     # Pattern switch: X reads banks 0, 1, 2 and writes 3, then Y reads 1, 2, 3 and writes 0
     x_destinations = pattern_registers(3, 6, skip=(11,))
@@ -711,6 +790,21 @@ def masks_and_config():
         elif between == "fma":
             program.fma(4, 11, 6, 7, 6)
         program.fma(4, written, 6, 7, 8 if written != 8 else 5)
+
+    # The same with the reader in a late tracking entry. Slow loads and MMA_ZEROs, which wait in
+    # the MMA queue rather than in collectors, hold the entries below it, and the writer follows
+    # an MMA_ZERO, which reads no register.
+    for depth in (9, 13):
+        loads = [60 + k for k in range(4)]
+        for k, register in enumerate(loads):
+            program.load_block(4, register, block(rng), areas.take(), slow=1, wait_idle=1 if k == 0 else 0)
+        for k in range(depth - len(loads)):
+            program.mma_zero(4, k % 4)
+        program.fma(4, result, loads[-1], 4, 8)
+        results.append(result)
+        result += 1
+        program.mma_zero(4, 2)
+        program.fma(4, 4, 7, 4, 6)
     program.dump(4, results)
 
     # Configuration of one warp while the others hold live values: warp 5 changes mode in place,

@@ -166,7 +166,7 @@ class Program:
         with open(prefix + ".issue.hex", "w") as out:
             out.write(head)
             for control_bits, word in self.lines:
-                out.write("%08x%024x\n" % (control_bits, word))
+                out.write("%016x%024x\n" % (control_bits, word))
 
         with open(prefix + ".memory.hex", "w") as out:
             out.write(head)

@@ -31,6 +31,7 @@ module exec_cluster_tb;
   localparam int FIRST_TAKE = 125;
   localparam int STALE = 126;
   localparam int SLOW = 127;
+  localparam int RESET_ON_RESPONSE = 128;
   localparam int SLOW_LATENCY = 64;
 
   // Ports
@@ -93,7 +94,7 @@ module exec_cluster_tb;
   } request_header_t;
 
   // Case data
-  logic [127:0] issue_lines [ISSUE_LINES];
+  logic [159:0] issue_lines [ISSUE_LINES];
   logic [1087:0] request_lines [REQUEST_LINES];
   logic [31:0] memory [MEMORY_WORDS];
   logic [35:0] expected [MEMORY_WORDS];
@@ -126,6 +127,9 @@ module exec_cluster_tb;
   logic reset_stale;
   logic next_stale;
   logic reset_waits_for_load;
+  logic reset_waits_for_response;
+  logic response_reset_armed;
+  logic [2:0] response_reset_tag;
   int reset_delay;
   int reset_length;
   int segment;
@@ -272,6 +276,9 @@ module exec_cluster_tb;
     reset_stale = 1'b0;
     next_stale = 1'b0;
     reset_waits_for_load = 1'b0;
+    reset_waits_for_response = 1'b0;
+    response_reset_armed = 1'b0;
+    response_reset_tag = '0;
     reset_delay = 0;
     reset_length = 0;
     segment = 0;
@@ -349,6 +356,8 @@ module exec_cluster_tb;
     end
     responding = 1'b0;
     response_bound_armed = 1'b0;
+    response_reset_armed = 1'b0;
+    reset_waits_for_response = 1'b0;
     previous_pending = 1'b0;
     for (int i = 0; i < 16; i++) begin
       busy_high_due[i] = '0;
@@ -369,7 +378,7 @@ module exec_cluster_tb;
 
   // A word taken at this edge
   task automatic take_word();
-    logic [127:0] line;
+    logic [159:0] line;
     int warp;
     int opcode;
     int k;
@@ -400,13 +409,15 @@ module exec_cluster_tb;
       end
     end
 
-    // A reset that is to leave old responses behind waits until a load is outstanding
+    // A reset that is to leave old responses behind waits until a load is outstanding, and one timed
+    // from a response waits for the response of this word's load
     if (line[RESET]) begin
       reset_delay = int'(line[RESET_DELAY +: 5]);
       reset_length = int'(line[RESET_LENGTH +: 4]);
       next_stale = line[STALE];
       reset_waits_for_load = line[STALE];
-      if (!line[STALE]) begin
+      reset_waits_for_response = line[RESET_ON_RESPONSE];
+      if (!line[STALE] && !line[RESET_ON_RESPONSE]) begin
         reset_drive_low_at = cycle + reset_delay;
         reset_drive_high_at = reset_drive_low_at + reset_length;
       end
@@ -509,6 +520,10 @@ module exec_cluster_tb;
       if (issue_lines[header.instruction][SLOW])
         latency += SLOW_LATENCY;
       tag_ready_at[tag] = cycle + latency;
+      if (reset_waits_for_response && issue_lines[header.instruction][RESET_ON_RESPONSE]) begin
+        response_reset_armed = 1'b1;
+        response_reset_tag = 3'(tag);
+      end
     end
   endtask
 
@@ -521,7 +536,7 @@ module exec_cluster_tb;
     logic checking;
     logic [7:0] due_high;
     logic [7:0] due_low;
-    logic [127:0] line;
+    logic [159:0] line;
     logic offer_now;
     int candidates [TAGS];
     int candidate_count;
@@ -605,6 +620,12 @@ module exec_cluster_tb;
           response_rise_max = cycle - 1 - response_take_edge;
       end
       if (response_take) begin
+        if (response_reset_armed && l1_rsp_tag == response_reset_tag) begin
+          response_reset_armed = 1'b0;
+          reset_waits_for_response = 1'b0;
+          reset_drive_low_at = cycle + reset_delay;
+          reset_drive_high_at = reset_drive_low_at + reset_length;
+        end
         if (tag_stale[l1_rsp_tag])
           stale_dropped++;
         tag_pending[l1_rsp_tag] = 1'b0;
@@ -764,6 +785,8 @@ module exec_cluster_tb;
       $display("FIGURE stale_responses %0d", stale_dropped);
     else if (next_stale)
       report("no load was outstanding at the reset that was to leave old responses behind");
+    if (reset_waits_for_response)
+      report("the load that was to time a reset got no response");
     fd = $fopen({case_prefix, ".figures"}, "r");
     if (fd != 0) begin
       while ($fgets(text, fd) != 0) begin
