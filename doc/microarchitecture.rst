@@ -231,5 +231,8 @@ Crossbar
 ``operand_xbar`` registers the four 128-bit rows and the pattern, selects for each slice p the words A_0, A_1
 (from a_base, a_step, p) and for each lane column q the words B_0, B_1 (from b_base, b_step, q), and registers
 the 512-bit operand bus of each slice with its valid. Lane q of slice p takes bits [128q+127:128q] of opd<p>:
-A_0, A_1, B_0, B_1 from the low word up. The crossbar asserts every cycle that the four row valids are equal and
+A_0, A_1, B_0, B_1 from the low word up. The pattern takes one register and the 16 word indices computed from it
+a second one, which loads only with a valid pattern and holds otherwise. The rows and the operands take one
+register each, every cycle, so between rows the operand outputs show the incoming row shares under the last
+pattern. Reset clears the valids, not the indices. The crossbar asserts every cycle that the four row valids are equal and
 equal to its delayed pattern valid, which is the lockstep check of the five arbiter copies for the row grants.
