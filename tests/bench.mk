@@ -68,8 +68,8 @@ bench: bench-build
 	@! grep -v "BENCH PASS$$" $(BENCH_BUILD)/summary.txt > /dev/null
 
 # The same runs in the team's simulator
-bench-sim:
-	@mkdir -p $(BENCH_BUILD)/logs/four_state $(BENCH_BUILD)/logs/sim_random_start
+bench-sim: $(BENCH_BUILD)/models/ICGx2_ASAP7_75t_R.v
+	@mkdir -p $(BENCH_BUILD)/logs/sim_four_state $(BENCH_BUILD)/logs/sim_random_start
 	@printf '%s\n' $(BENCH_SOURCES) > $(BENCH_BUILD)/files.f
 	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
 		> $(BENCH_BUILD)/runs.txt
