@@ -24,3 +24,12 @@ endef
 
 # Pictures
 VIEWER := QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads 2
+
+# Detailed routing, on a fixed set of cores, so that its result does not depend on the machine's load
+ROUTE_THREADS := 8
+ROUTE_CPUS    ?= 0-7
+
+define run_routing
+LEVEL=$(1) STAGE=$(2) STAGE_IN=$(3) STAGE_OUT=$(4) $(5) taskset -c $(ROUTE_CPUS) \
+laypnr -exit -no_splash -threads $(ROUTE_THREADS) flow/$(2).tcl > $(4)/$(2).log 2>&1
+endef
