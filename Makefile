@@ -107,16 +107,17 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage),$(call stage_input,$(level),$(stage)),$(if $(filter floorplan,$(stage)),$(abstracts_$(level)))))))
 
-# Partition abstracts for the top: the LEF and one timing view a corner, each in a session of its own.
-# The views are written without the driving cell at the ports, which would count into every arc.
+# Partition abstracts for the top, from the routed partition: the LEF and one timing view a corner, each
+# in a session of its own. The views are written without the driving cell at the ports, which would
+# count into every arc.
 define abstract_rules
-$(BUILD)/$(1)/abstract/inputs.sha: $(BUILD)/$(1)/detail/detail.odb flow/setup.tcl flow/abstract.tcl flow/$(1).tcl constraints/$(1).func.sdc FORCE
+$(BUILD)/$(1)/abstract/inputs.sha: $(BUILD)/$(1)/final/final.odb flow/setup.tcl flow/abstract.tcl flow/$(1).tcl constraints/$(1).func.sdc FORCE
 	$$(call stamp)
 
 $(BUILD)/$(1)/abstract/$(1).lef: $(BUILD)/$(1)/abstract/inputs.sha
 	grep -v set_driving_cell constraints/$(1).func.sdc > $$(@D)/view.sdc
-	$$(call run_layout,$(1),abstract,$(BUILD)/$(1)/detail/detail.odb,$$(@D),VIEW=lef SDC=$$(@D)/view.sdc,lef)
-	$$(foreach corner,$(CORNERS),$$(call run_layout,$(1),abstract,$(BUILD)/$(1)/detail/detail.odb,$$(@D),VIEW=lib CORNER=$$(corner) SDC=$$(@D)/view.sdc,$$(corner)) && ) true
+	$$(call run_layout,$(1),abstract,$(BUILD)/$(1)/final/final.odb,$$(@D),VIEW=lef SDC=$$(@D)/view.sdc,lef)
+	$$(foreach corner,$(CORNERS),$$(call run_layout,$(1),abstract,$(BUILD)/$(1)/final/final.odb,$$(@D),VIEW=lib CORNER=$$(corner) SDC=$$(@D)/view.sdc,$$(corner)) && ) true
 
 .PHONY: abstract-$(1)
 abstract-$(1): $(BUILD)/$(1)/abstract/$(1).lef
@@ -125,6 +126,55 @@ $(foreach corner,$(CORNERS),$(BUILD)/$(1)/abstract/$(1).$(corner).lib): $(BUILD)
 endef
 
 $(foreach partition,$(PARTITIONS),$(eval $(call abstract_rules,$(partition))))
+
+# Routed levels: the final database, netlist, parasitics and constraints, the GDS and the pictures
+KLAYOUT_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+CELL_LEF     := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS     := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+gds_blocks_exec_cluster := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final/$(p).gds)
+PYTHON_EXE ?= python3
+
+define routed_rules
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/final.odb flow/gds.py $(gds_blocks_$(1))
+	$(PYTHON_EXE) flow/gds.py $(BUILD)/$(1)/final/final.def $$@ --tech $(KLAYOUT_TECH) \
+	    $$(addprefix --lef ,$(CELL_LEF) $(macro_lef_$(1))) $$(addprefix --cells ,$(CELL_GDS) $(gds_blocks_$(1))) \
+	    --empty fakeram_256x128 > $(BUILD)/$(1)/final/gds.log 2>&1
+
+runs/$(1)/congestion.png: $(BUILD)/$(1)/global/global.odb flow/congestion_map.py
+	@mkdir -p $$(@D)
+	python3 flow/congestion_map.py $(BUILD)/$(1)/global/global.def $(BUILD)/$(1)/global/congestion.rpt $$@ \
+	    $$(addprefix --lef ,$(macro_lef_$(1)))
+
+runs/$(1)/routed.png: $(BUILD)/$(1)/final/final.odb flow/picture.tcl
+	@mkdir -p $$(@D)
+	LEVEL=$(1) PICTURE_DEF=$(BUILD)/$(1)/final/final.def PICTURE=$$@ $(VIEWER) flow/picture.tcl > $(BUILD)/$(1)/final/picture.log 2>&1
+
+.PHONY: route-$(1) gds-$(1) check-flow-$(1)
+route-$(1): $(BUILD)/$(1)/final/final.odb runs/$(1)/congestion.png runs/$(1)/routed.png
+	@cat $(BUILD)/$(1)/final/scenes.rpt $(BUILD)/$(1)/final/area.rpt
+
+gds-$(1): $(BUILD)/$(1)/final/$(1).gds
+
+check-flow-$(1): $(BUILD)/$(1)/final/final.odb
+	python3 scripts/check_flow.py $(1) $(BUILD)/$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call routed_rules,$(level))))
+
+# Hand-off set: every level's GDS, netlist, parasitics and constraints, and the partitions' views
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: views
+views: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).gds) \
+       $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/abstract/$(p).lef)
+	@mkdir -p $(HANDOFF)
+	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/final/$(level).gds $(BUILD)/$(level)/final/$(level).v \
+	    $(BUILD)/$(level)/final/$(level).spef $(BUILD)/$(level)/final/$(level).func.sdc \
+	    $(BUILD)/$(level)/final/$(level).shift.sdc $(HANDOFF)/ &&) true
+	$(foreach p,$(PARTITIONS),cp $(BUILD)/$(p)/abstract/$(p).lef \
+	    $(foreach corner,$(CORNERS),$(BUILD)/$(p)/abstract/$(p).$(corner).lib) $(HANDOFF)/ &&) true
+	@ls -l $(HANDOFF)
 
 # Equivalence of each level's last netlist with the RTL
 include tools/equiv.mk

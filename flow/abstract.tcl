@@ -1,10 +1,11 @@
-# Abstract of a placed partition for the top: the LEF, or the timing view of one corner
+# Abstract of a routed partition for the top: the LEF, or the timing view of one corner
 
+set clock_tree_built 1
 source flow/setup.tcl
 
 if {$::env(VIEW) eq "lef"} {
     write_abstract_lef -bloat_occupied_layers $::stage_out/$level.lef
 } else {
-    estimate_parasitics -placement
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
     write_timing_model -library_name ${level}_$corner $::stage_out/$level.$corner.lib
 }

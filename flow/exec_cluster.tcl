@@ -1,8 +1,7 @@
 # exec_cluster layout settings
 
 set macro_lef [list build/lane_slice/abstract/lane_slice.lef build/operand_xbar/abstract/operand_xbar.lef]
-set macro_liberty [list build/lane_slice/abstract/lane_slice.$corner.lib \
-                        build/operand_xbar/abstract/operand_xbar.$corner.lib]
+set macro_liberty {build/lane_slice/abstract/lane_slice.%s.lib build/operand_xbar/abstract/operand_xbar.%s.lib}
 
 # Floorplan
 # The strip holds, from the west, two slices, the centre column and two mirrored slices, with channels
@@ -25,6 +24,16 @@ set macro_places {
 }
 set macro_halo {1 1}
 set soft_blockages {}
+
+# Below and above the slices the die keeps only a 2 um margin, where long wires on M2 to M4 ran the
+# length of a slice at a slew of up to 420 ps. Those layers are closed there, so such wires cross the
+# slices on M6 and M7. M5 stays open for the L1 wires, which run straight down to the slices' pins.
+set routing_blockages {}
+foreach place [dict get $macro_places lane_slice] {
+    set x [lindex $place 0]
+    lappend routing_blockages {M2 M3 M4} [list $x 0 [expr {$x + 215.04}] 2.016]
+    lappend routing_blockages {M2 M3 M4} [list $x 148.016 [expr {$x + 215.04}] 150]
+}
 
 # Pins
 # Issue pins centred on the north edge above the centre column, with the clock, reset and scan ports
@@ -74,3 +83,21 @@ set scan_ports {18 19}
 # Repair
 # The slices' L1 pins lie 2 um above the top's own, so those wires get no buffers.
 set unbuffered_ports {l1_req_addr* l1_req_data* l1_rsp_data*}
+
+# Clock tree
+# LVT buffers keep the insertion delay, and with it the derated part of the skew, short. The skew
+# limit keeps the port registers within 30 ps of the mean arrival.
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew    30
+
+# Repair behind the tree, in ps. The hold margin covers the difference between estimated and
+# extracted wires and the few ps that flat timing at the top reads worse than the block alone.
+set setup_margin 10
+set hold_margin  15
+
+# Hold repair on the routed wires. It only mends what routing moved, so it asks for less.
+set routed_hold_margin 8
+
+# Routing
+set layer_adjustments [list M2-$max_layer 0.25]

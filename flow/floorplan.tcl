@@ -27,6 +27,12 @@ foreach {master places} $macro_places {
 foreach box $soft_blockages {
     create_blockage -region $box -soft
 }
+foreach {layers box} $routing_blockages {
+    lassign [lmap value $box { ord::microns_to_dbu $value }] x1 y1 x2 y2
+    foreach layer $layers {
+        odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
+    }
+}
 
 # Taps
 # Rows are cut around the macros by the halo, which is a hard keep-out.

@@ -34,9 +34,19 @@ set macro_halo {2 2}
 # logic into the south half.
 set soft_blockages [list \
     [list [expr {$core_left + $sram_width}] $sram_y [expr {$core_left + $sram_width + 6}] $core_top] \
-    [list [expr {$middle - $sram_width - 6}] $sram_y [expr {$middle - $sram_width}] $core_top] \
-    [list [expr {$middle + $sram_width}] $sram_y [expr {$middle + $sram_width + 6}] $core_top] \
+    [list [expr {$middle - $sram_width - 12}] $sram_y [expr {$middle - $sram_width}] $core_top] \
+    [list [expr {$middle + $sram_width}] $sram_y [expr {$middle + $sram_width + 12}] $core_top] \
     [list [expr {$core_right - $sram_width - 6}] $sram_y [expr {$core_right - $sram_width}] $core_top]]
+
+# Every wire between the middle pair's pin columns and the south half passes the pair's foot, so the
+# area under the pair is kept clear in global placement and left to those wires and to repair.
+lappend soft_blockages [list [expr {$middle - $sram_width - 6}] 2.16 [expr {$middle + $sram_width + 6}] [expr {$sram_y - 2}]]
+
+# The 2 um strip above the middle pair is the only short way between the two channels, and the router
+# crowded it with wires whose detours then cost up to 1.5 ns. Those wires pass under the band instead,
+# where repair can buffer them.
+set routing_blockages [list {M1 M2 M3 M4} \
+    [list [expr {$middle - $sram_width}] [expr {$sram_y + $sram_height}] [expr {$middle + $sram_width}] 146]]
 
 # Pins
 # Control and crossbar pins on the east edge below the SRAM band, control on top. The crossbar pins
@@ -82,3 +92,23 @@ set scan_ports {0 1 2 3}
 
 # Repair
 set unbuffered_ports {}
+
+# Clock tree
+# LVT buffers keep the insertion delay, and with it the derated part of the skew, short. The skew
+# limit keeps the port registers within 30 ps of the mean arrival.
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew    30
+
+# Repair behind the tree, in ps. The hold margin covers the difference between estimated and
+# extracted wires and the few ps that flat timing at the top reads worse than the block alone.
+set setup_margin 10
+set hold_margin  15
+
+# Hold repair on the routed wires. It only mends what routing moved, so it asks for less.
+set routed_hold_margin 8
+
+# Routing
+# M2 carries the cells' pin access and M3 its vias, so the router is asked to leave more of them free
+# and to take the long wires up to M4 and M5.
+set layer_adjustments {M2 0.5 M3 0.3 M4-M5 0.1}

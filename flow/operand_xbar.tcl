@@ -13,6 +13,7 @@ set core_area {1.026 1.08 61.506 56.97}
 set macro_places {}
 set macro_halo {0 0}
 set soft_blockages {}
+set routing_blockages {}
 
 # Pins
 # The crossbar stands 3.936 um higher than the slices, at the south end of the centre column. The pins
@@ -52,3 +53,21 @@ set scan_ports {0 1}
 
 # Repair
 set unbuffered_ports {}
+
+# Clock tree
+# LVT buffers keep the insertion delay, and with it the derated part of the skew, short. The skew
+# limit keeps the port registers within 30 ps of the mean arrival.
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew    30
+
+# Repair behind the tree, in ps. The hold margin covers the difference between estimated and
+# extracted wires and the few ps that flat timing at the top reads worse than the block alone.
+set setup_margin 10
+set hold_margin  15
+
+# Hold repair on the routed wires. It only mends what routing moved, so it asks for less.
+set routed_hold_margin 8
+
+# Routing
+set layer_adjustments [list M2-$max_layer 0.25]

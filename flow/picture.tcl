@@ -1,4 +1,4 @@
-# Layout picture of a placed level
+# Layout picture of a placed or routed level
 
 set level $::env(LEVEL)
 set platform $::env(FLOW_HOME)/platforms/asap7

@@ -1,0 +1,57 @@
+# Repair on the extracted wires, fill, the final database and netlist, and the closing reports
+
+# The routed clock is faster and less even than its estimate. The constraints are read once the
+# wires are extracted, so that the port delays count from the routed tree's mean arrival, as they do
+# at sign-off.
+set clock_tree_built 1
+set defer_constraints 1
+source flow/setup.tcl
+source flow/report.tcl
+
+set extraction [list -ext_model_file $platform/rcx_patterns.rules]
+extract_parasitics {*}$extraction -for_timing
+read_constraints
+repair_routed_timing -setup_margin 0 -hold_margin $routed_hold_margin -all_gains -rounds 6 -extract_args $extraction \
+    -route_args [list -verbose 0]
+
+# Fill
+# Every gap in the rows gets a filler of its neighbours' threshold voltage, so that wells, implants and
+# rails run through. Decap cells stay out, since their metal could break spacing to the routed wires.
+filler_placement [concat {*}[lmap vt {L R SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
+check_placement
+global_connect
+
+# The database and DEF are written ahead of extraction, which drops the router's patches.
+save_stage
+write_verilog $stage_out/$level.v
+write_verilog -include_pwr_gnd -remove_cells {FILLER* TAPCELL*} $stage_out/$level.pg.v
+
+# Checks for the flow check
+check_placement -verbose > $stage_out/placement.rpt
+foreach net {VDD VSS} {
+    with_output_to_variable text { check_power_grid -net $net }
+    set report [open $stage_out/power_$net.rpt w]
+    puts $report $text
+    close $report
+}
+with_output_to_variable text { set faults [check_wiring -verbose] }
+set report [open $stage_out/wiring.rpt w]
+puts $report "faults $faults"
+puts $report $text
+close $report
+detailed_route -check_only -output_drc $stage_out/drc.rpt
+
+# Timing on extracted wires, read back from the SPEF that is handed off
+extract_parasitics {*}$extraction
+write_spef $stage_out/$level.spef
+read_spef $stage_out/$level.spef
+check_setup -verbose > $stage_out/check_setup.rpt
+report_timing_figures
+report_clock_spread clk
+set trees [open $stage_out/trees.rpt w]
+puts $trees [report_buffer_tree scan_en]
+close $trees
+foreach mode $modes {
+    set_mode $mode
+    write_sdc -map_hpins $stage_out/$level.$mode.sdc
+}
