@@ -57,13 +57,19 @@ Run   Level          Stage reached  WNS ps   TNS ps   Hold ps   Overflow  Area u
 13    lane_slice     detailed       +14.1    0        not read  not run   17,798     not read   commit 2f3a058
 13    operand_xbar   detailed       +71.6    0        not read  not run   2,002      not read   commit 2f3a058
 13    exec_cluster   detailed       +80.7    0        not read  not run   132,414    not read   commit 2f3a058
+14    lane_slice     routed         +2.5     0        +12.3     0 DRC     18,759     not read   routed_partitions
+14    operand_xbar   routed         +56.3    0        +14.1     0 DRC     2,113      not read   routed_partitions
+14    exec_cluster   routed         +37.2    0        +0.7      0 DRC     132,791    not read   routed_partitions
 ===== ============== ============== ======== ======== ========= ========= ========== ========== =================
 
 Run 1 used the plan's 160 um slice (81 % utilization). Runs 2 onwards use the 215 um slice and the
 62.6 x 58 um crossbar of the records. The RTL changed between most runs, so only the runs that placed one
 netlist several times compare directly: 4 and 5, 6 and 7, 8 to 10, and 11 and 12. Run 13 is the flow
 from a clean build folder on commit 2f3a058 (``make -j2 all-place``, 58 s); it gives run 11's figures
-again, and the README quotes it. The top's area
+again. Run 14 is the flow through detailed routing on the files of commit a7aeac5; its partition figures
+are those of the whole sign-off runs on the routed partitions (``routed_partitions``), its top figures the
+flow's own final reports, and the README quotes it. In run 14 the overflow column holds the router's
+violation count. The top's area
 includes its five partitions, whose outlines take 129,216 um2 of it.
 
 After run 11 the placed levels pass the floorplan check (``make check-floorplan-LEVEL``): utilization

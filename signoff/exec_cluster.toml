@@ -4,18 +4,21 @@ patience = 4
 
 [files]
 synth = "build/exec_cluster/synth/netlist.v"
-def = "build/exec_cluster/detail/detail.def"
+def = "build/exec_cluster/final/final.def"
+gds = "build/exec_cluster/final/exec_cluster.gds"
 
 [[macro]]
 name = "fakeram_256x128"
 
 [[macro]]
 name = "lane_slice"
+gds = "build/lane_slice/final/lane_slice.gds"
 lef = "build/lane_slice/abstract/lane_slice.lef"
 lib = { slow = "build/lane_slice/abstract/lane_slice.SS.lib", typical = "build/lane_slice/abstract/lane_slice.TT.lib", fast = "build/lane_slice/abstract/lane_slice.FF.lib" }
 
 [[macro]]
 name = "operand_xbar"
+gds = "build/operand_xbar/final/operand_xbar.gds"
 lef = "build/operand_xbar/abstract/operand_xbar.lef"
 lib = { slow = "build/operand_xbar/abstract/operand_xbar.SS.lib", typical = "build/operand_xbar/abstract/operand_xbar.TT.lib", fast = "build/operand_xbar/abstract/operand_xbar.FF.lib" }
 

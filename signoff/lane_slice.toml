@@ -4,7 +4,8 @@ patience = 3
 
 [files]
 synth = "build/lane_slice/synth/netlist.v"
-def = "build/lane_slice/detail/detail.def"
+def = "build/lane_slice/final/final.def"
+gds = "build/lane_slice/final/lane_slice.gds"
 
 [[macro]]
 name = "fakeram_256x128"

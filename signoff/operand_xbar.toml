@@ -4,7 +4,8 @@ patience = 3
 
 [files]
 synth = "build/operand_xbar/synth/netlist.v"
-def = "build/operand_xbar/detail/detail.def"
+def = "build/operand_xbar/final/final.def"
+gds = "build/operand_xbar/final/operand_xbar.gds"
 
 # Port budgets of the partition, from the plan's first split
 [[timing.port]]
