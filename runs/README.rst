@@ -72,6 +72,11 @@ flow's own final reports, and the README quotes it. In run 14 the overflow colum
 violation count. The top's area
 includes its five partitions, whose outlines take 129,216 um2 of it.
 
+The routed flow of run 14 was decided in ``slice_clock_tree``, ``slice_routing_congestion``,
+``pins_on_straps``, ``routed_timing`` and ``top_routing``. Its global routes overflowed by 2,824 tracks
+in the slice (2.3 % of the die over what detailed routing can fill), 25 in the crossbar and 412 at the
+top, and detailed routing took 41 s, 3 s and 12 s on 8 threads.
+
 After run 11 the placed levels pass the floorplan check (``make check-floorplan-LEVEL``): utilization
 59.5 % for the slice and 59.2 % for the crossbar, every scan flop in 4, 2 and 2 chains, and the SLVT share
 at 6.4 % (slice), 0 % (crossbar) and 5.5 % (top) of the placed cells.

@@ -27,5 +27,9 @@ The slice's setup slack is thin: its worst path is inside the FMA's stage 2 to 3
 derate, so they are estimates. The crossbar came out 2.5 points over its 60 % utilization target once the
 clock tree and hold buffers were in; its outline was sized for 60 % at placement.
 
-Not run: drc and lvs (no GDS in the configuration then), the whole run of the routed top, and the flat
-timing across both levels, which waits for the top's parasitics.
+Not run: the whole run of the routed top, and the flat timing across both levels, which waits for the
+top's parasitics.
+
+Afterwards both partitions were run whole again with their GDS: drc and lvs passed at both, and each run
+ended in SIGNOFF PASS (the crossbar's in 11 minutes, the slice's, with ``--record``, in 32). Excerpts are in
+``runs/operand_xbar/signoff.txt`` and ``runs/lane_slice/signoff.txt``, and the figures in ``runs/signoff.csv``.
