@@ -30,6 +30,10 @@ clock tree and hold buffers were in; its outline was sized for 60 % at placement
 Not run: the whole run of the routed top, and the flat timing across both levels, which waits for the
 top's parasitics.
 
-Afterwards both partitions were run whole again with their GDS: drc and lvs passed at both, and each run
-ended in SIGNOFF PASS (the crossbar's in 11 minutes, the slice's, with ``--record``, in 32). Excerpts are in
-``runs/operand_xbar/signoff.txt`` and ``runs/lane_slice/signoff.txt``, and the figures in ``runs/signoff.csv``.
+Afterwards both partitions were run whole again with their GDS. The crossbar's run ended in SIGNOFF PASS in 11
+minutes (``runs/operand_xbar/signoff.txt``, figures in ``runs/signoff.csv``). Its GDS was written with time
+stamps then; the GDS writer now leaves them out, so a rebuild gives the same layout under another file hash.
+The slice's run with ``--record`` also printed SIGNOFF PASS (``runs/lane_slice/signoff.txt``), but the slice
+was rebuilt in the middle of it (a dropped run 15), so its later checks read another DEF than its GDS. That run
+and its figures are void, and the slice's rows were taken out of ``runs/signoff.csv``. The deck run before it
+had passed drc and lvs on run 14's GDS.
