@@ -53,7 +53,10 @@ def main():
     for cell in list(layout.top_cells()):
         if cell.cell_index() != top.cell_index():
             cell.delete()
-    layout.write(arguments.gds_file)
+    # Without the time stamps, the same layout always streams to the same bytes.
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(arguments.gds_file, save)
     print(f"wrote {arguments.gds_file}: top {top.name}, {layout.cells()} cells")
 
 

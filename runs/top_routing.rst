@@ -46,19 +46,43 @@ plus the middle of the view's clock tree path (slice 300 ps at SS and 198 ps at 
 ============ =================== ===================
 Partition    SS (ps)             FF (ps)
 ============ =================== ===================
-u_slice0     -30.7               +19.7
-u_slice1     -19.3               +11.0
-u_slice2     -16.7               +16.8
-u_slice3     -34.0               +16.5
-u_xbar       -0.3                +5.4
+u_slice0     -28.6               +19.8
+u_slice1     -18.2               +9.8
+u_slice2     -15.8               +15.3
+u_slice3     -32.6               +17.1
+u_xbar       -7.4                -0.1
 ============ =================== ===================
 
 The crossbar is balanced. The slices are early at SS and late at FF. The top's branches to them are long
 wires, whose delay changes little between the corners, while the slices' own trees are mostly cells, which
-fits that pattern.
-A delay on the slices' branches would bring SS closer and push FF further. The top's own port registers
-are within 2 ps of its mean at both corners, so the spread is all at the boundary. The L1 inputs into the
-slices, whose wires carry no buffers, keep +0.7 ps of hold at FF.
+fits that pattern. A delay on the slices' branches would bring SS closer and push FF further. The top's own port registers
+are within 4 ps of its mean at both corners, so the spread is all at the boundary.
+
+L1 inputs into the slices
+-------------------------
+
+The worst hold at the top is on the L1 return data, from the top's ports straight into the slices
+(``l1_rsp_data[64]`` into ``u_slice0``, +0.7 ps at FF). These wires carry no buffer, so only the slice can
+add delay. We gave the slice's hold repair an extra margin on ``l1_rsp_*`` alone, through an earlier
+minimum input delay that only the repair session saw, and built the slice and the top again:
+
+=============================== ============ ============ ============
+Figure                          No margin    20 ps        40 ps
+=============================== ============ ============ ============
+Slice hold buffers (clock)      4,280        4,433        4,645
+Slice setup / hold (ps)         +0.6 / +12.7 +4.4 / +8.2  +7.5 / +8.2
+Top setup, SS (ps)              +37.2        +41.6        -27.5
+Top hold, FF (ps)               +0.7         +2.3         -79.1
+Top pins over the slew limit    9            552          741
+=============================== ============ ============ ============
+
+With 20 ps the routed repair at the top undid its only round, because mending the slews cost 5 ps of
+hold on these paths, so the slews stayed. With 40 ps the top's tree builder no longer balanced the slices
+(a tree skew of 127 ps against 9 ps), and the slices were clocked about 90 ps late. A skew limit of 80 ps
+in place of 30 did not change that (141 ps, with the slices at depth 3 of the tree against 4 before). Both were dropped, and the flow stays at run 14's settings.
+
+The Makefile made only the top's floorplan depend on the partitions' views, so the later stages of the
+top did not follow a new Liberty view. Every stage of the top now depends on the LEF and all three views.
 
 Not checked: the balance in flat timing with both levels' parasitics, and the slices at their own
 positions (the views are of one abstract).
