@@ -60,6 +60,10 @@ Run   Level          Stage reached  WNS ps   TNS ps   Hold ps   Overflow  Area u
 14    lane_slice     routed         +2.5     0        +12.3     0 DRC     18,759     not read   routed_partitions
 14    operand_xbar   routed         +56.3    0        +14.1     0 DRC     2,113      not read   routed_partitions
 14    exec_cluster   routed         +37.2    0        +0.7      0 DRC     132,791    not read   routed_partitions
+15    lane_slice     routed         +4.4     0        +8.2      0 DRC     18,769     not read   top_routing
+15    exec_cluster   routed         +41.6    0        +2.3      0 DRC     132,497    not read   top_routing
+16    lane_slice     routed         +7.5     0        +8.2      0 DRC     18,697     not read   top_routing
+16    exec_cluster   routed         -27.5    -92.2    -79.1     0 DRC     132,522    not read   top_routing
 ===== ============== ============== ======== ======== ========= ========= ========== ========== =================
 
 Run 1 used the plan's 160 um slice (81 % utilization). Runs 2 onwards use the 215 um slice and the
@@ -75,7 +79,10 @@ includes its five partitions, whose outlines take 129,216 um2 of it.
 The routed flow of run 14 was decided in ``slice_clock_tree``, ``slice_routing_congestion``,
 ``pins_on_straps``, ``routed_timing`` and ``top_routing``. Its global routes overflowed by 2,824 tracks
 in the slice (2.3 % of the die over what detailed routing can fill), 25 in the crossbar and 412 at the
-top, and detailed routing took 41 s, 3 s and 12 s on 8 threads.
+top, and detailed routing took 41 s, 3 s and 12 s on 8 threads. Runs 15 and 16 gave the slice's L1 inputs
+20 and 40 ps of extra hold margin and were dropped (``top_routing``); their figures are the flow's final
+reports, and the crossbar of both is run 14's. Built again from run 14's settings, every level's final DEF
+came out byte for byte equal to run 14's.
 
 After run 11 the placed levels pass the floorplan check (``make check-floorplan-LEVEL``): utilization
 59.5 % for the slice and 59.2 % for the crossbar, every scan flop in 4, 2 and 2 chains, and the SLVT share
