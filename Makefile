@@ -16,7 +16,8 @@ RTL      = $(sort $(wildcard $(RTL_DIR)/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort 
 black_boxes_exec_cluster := $(PARTITIONS)
 macro_lef_lane_slice     := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 macro_lef_exec_cluster   := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/abstract/$(p).lef)
-abstracts_exec_cluster   := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/abstract/$(p).lef $(BUILD)/$(p)/abstract/$(p).SS.lib)
+abstracts_exec_cluster   := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/abstract/$(p).lef \
+                            $(foreach corner,$(CORNERS),$(BUILD)/$(p)/abstract/$(p).$(corner).lib))
 
 .PHONY: all-place FORCE
 all-place: $(foreach level,$(LEVELS),place-$(level))
@@ -105,7 +106,8 @@ place-$(1): $(BUILD)/$(1)/detail/detail.odb runs/$(1)/placed.png
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
-$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage),$(call stage_input,$(level),$(stage)),$(if $(filter floorplan,$(stage)),$(abstracts_$(level)))))))
+# Every stage of the top times the partitions by their views, so each depends on them.
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage),$(call stage_input,$(level),$(stage)),$(abstracts_$(level))))))
 
 # Partition abstracts for the top, from the routed partition: the LEF and one timing view a corner, each
 # in a session of its own. The views are written without the driving cell at the ports, which would

@@ -29,9 +29,10 @@ set macro_places [list fakeram_256x128 [list \
     [list [expr {$core_right - $sram_width}] $sram_y R0]]]
 set macro_halo {2 2}
 
-# Soft keep-outs 6 um wide beside each pin edge keep the placer's cells clear of the pin access. The
-# rest of each channel takes logic, since an empty 18 um channel beside every pin edge would crowd the
-# logic into the south half.
+# Soft keep-outs beside each pin edge keep the placer's cells clear of the pin access. They are 6 um
+# wide at the outer SRAMs and 12 um at the middle pair, whose pin columns also carry the wires from the
+# other channel down to the pair's foot. The rest of each channel takes logic, since an empty 18 um
+# channel beside every pin edge would crowd the logic into the south half.
 set soft_blockages [list \
     [list [expr {$core_left + $sram_width}] $sram_y [expr {$core_left + $sram_width + 6}] $core_top] \
     [list [expr {$middle - $sram_width - 12}] $sram_y [expr {$middle - $sram_width}] $core_top] \
