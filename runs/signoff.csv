@@ -1,4 +1,29 @@
 name,figure,value
+lane_slice,bench_accumulate_cycles_per_fma,2
+lane_slice,bench_bank_read_wait_max,24
+lane_slice,bench_cycles,1741
+lane_slice,bench_fma_issue_stalls,0
+lane_slice,bench_l1_rsp_ready_rise_max,5
+lane_slice,bench_masked_fma_stalls_0000,0
+lane_slice,bench_masked_fma_stalls_0fff,0
+lane_slice,bench_masked_fma_stalls_7fff,44
+lane_slice,bench_masked_fma_stalls_ffff,0
+lane_slice,bench_masked_fma_stalls_random,44
+lane_slice,bench_mma_cycles,270
+lane_slice,bench_one_tile_mma_cycles,93
+lane_slice,bench_stale_responses,1
+lane_slice,cell_area_um2,13049
+lane_slice,core_area_um2,29906.1
+lane_slice,die_area_um2,31395.8
+lane_slice,excepted_endpoints,8
+lane_slice,exceptions,4
+lane_slice,hold_slack_ns,0.012313
+lane_slice,period_ns,0.833
+lane_slice,power_mw,49.6452
+lane_slice,setup_slack_ns,0.002491
+lane_slice,synth_cells,68158
+lane_slice,timed_endpoints,59394
+lane_slice,wire_length_um,799788
 operand_xbar,bench_accumulate_cycles_per_fma,2
 operand_xbar,bench_bank_read_wait_max,24
 operand_xbar,bench_cycles,1741
