@@ -6,6 +6,9 @@ BUILD       ?= build
 CHECKS      := $(BUILD)/checks
 CHECK_RTL   ?= $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
 CHECK_LEVELS := lane_slice operand_xbar exec_cluster
+# Sign-off results that the IR split, flat timing and clock checks read: each level's report, final
+# netlist and parasitics
+SIGNOFF_RESULTS ?= $(BUILD)/signoff
 LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 LEVEL_LEFS   = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(wildcard \
                $(BUILD)/lane_slice/abstract/lane_slice.lef $(BUILD)/operand_xbar/abstract/operand_xbar.lef)
@@ -20,9 +23,9 @@ placed_def   = $(BUILD)/$(1)/$(call check_stage,$(1))/$(call check_stage,$(1)).d
 SLVT_LIMIT_PCT  := 28
 IR_LIMIT_PCT    := 3
 OUTLINE_ASPECT  := 4.5
-# The neighbours fix the strip's height. The width joins the frozen outline at RTL freeze.
+# The neighbours fix the strip's height, and the width is that of the outline frozen with the RTL.
 OUTLINE_HEIGHT_UM := 150
-OUTLINE_WIDTH_UM  ?=
+OUTLINE_WIDTH_UM  ?= 966.696
 
 CHECK_NAMES := scan-shift reset-x latency slvt outline ir-split flat-timing clock
 
@@ -109,16 +112,16 @@ check-outline:
 
 # IR drop of the top and its worst partition together
 check-ir-split:
-	@python3 scripts/ir_split.py --limit $(IR_LIMIT_PCT) --top $(BUILD)/signoff/exec_cluster/report.json \
-	    $(foreach level,lane_slice operand_xbar,--partition $(BUILD)/signoff/$(level)/report.json)
+	@python3 scripts/ir_split.py --limit $(IR_LIMIT_PCT) --top $(SIGNOFF_RESULTS)/exec_cluster/report.json \
+	    $(foreach level,lane_slice operand_xbar,--partition $(SIGNOFF_RESULTS)/$(level)/report.json)
 
 # Flat timing and clock arrival across both levels, from the sign-off runs' netlists and parasitics.
 # The trials time the placed netlists without parasitics, to try the scripts before any routing.
 check-flat-timing:
-	@python3 scripts/flat_timing.py --signoff $(BUILD)/signoff --out $(CHECKS)/flat/final
+	@python3 scripts/flat_timing.py --signoff $(SIGNOFF_RESULTS) --out $(CHECKS)/flat/final
 
 check-clock:
-	@python3 scripts/flat_timing.py --signoff $(BUILD)/signoff --out $(CHECKS)/clock/final --clocks
+	@python3 scripts/flat_timing.py --signoff $(SIGNOFF_RESULTS) --out $(CHECKS)/clock/final --clocks
 
 check-flat-timing-trial: $(foreach level,$(CHECK_LEVELS),$(CHECKS)/$(level)/netlist.v)
 	@python3 scripts/flat_timing.py --checks $(CHECKS) --out $(CHECKS)/flat/trial --trial

@@ -9,7 +9,7 @@ CI_CHECKS := scan-shift reset-x latency slvt outline ir-split flat-timing clock
 
 CI_STEPS := bench-sim $(foreach level,$(CI_LEVELS),function-$(level)) flow \
             $(foreach level,$(CI_LEVELS),flow-check-$(level) floorplan-$(level) early-$(level) equiv-$(level)) \
-            $(addprefix own-,$(CI_CHECKS))
+            signoff-inputs $(addprefix own-,$(CI_CHECKS))
 
 .PHONY: ci
 ci:
@@ -53,9 +53,17 @@ ci-step-equiv-%:
 ci-step-bench-sim:
 	$(MAKE) --no-print-directory bench-sim
 
+# Parasitics, final netlists and IR drop of every routed level, by sign-off's own extraction, for the
+# project's flat timing, clock and IR split checks
+ci-step-signoff-inputs:
+	$(MAKE) --no-print-directory -j3 $(foreach level,$(CI_LEVELS),ci-signoff-inputs-$(level))
+
+ci-signoff-inputs-%:
+	signoff run signoff/$*.toml -j4 --only parasitics,ir --out $(CI_OUT)/signoff/$*
+
 # The project's own checks; one that fails passes here only while signoff/pending lists it by name
 ci-step-own-%:
-	@if $(MAKE) --no-print-directory check-$*; then true; \
+	@if $(MAKE) --no-print-directory SIGNOFF_RESULTS=$(CI_OUT)/signoff check-$*; then true; \
 	elif grep -q "^$* " signoff/pending; then echo "check-$* fails and is listed in signoff/pending"; \
 	else exit 1; fi
 

@@ -32,9 +32,10 @@ def inputs(arguments):
         if arguments.trial:
             netlists.append(os.path.join(arguments.checks, level, "netlist.v"))
             continue
-        netlists.append(os.path.join(arguments.signoff, level, "layout", "final.v"))
+        folder = arguments.folders.get(level, os.path.join(arguments.signoff, level))
+        netlists.append(arguments.netlists.get(level, os.path.join(folder, "layout", "final.v")))
         for corner in CORNERS:
-            spef = os.path.join(arguments.signoff, level, "parasitics", "%s.spef" % corner)
+            spef = os.path.join(folder, "parasitics", "%s.spef" % corner)
             spefs[corner] += [(instance, spef) for instance in INSTANCES.get(level, ["-"])]
             if not os.path.exists(spef):
                 missing.append(spef)
@@ -55,10 +56,11 @@ def run_session(arguments, mode, corner, netlists, spefs):
     folder = os.path.join(arguments.out, "%s_%s" % (mode, corner))
     os.makedirs(folder, exist_ok=True)
     result = os.path.join(folder, "boundary.txt" if arguments.clocks else "slack.txt")
-    sources = netlists + [spef for _, spef in spefs] + [arguments.script, "constraints/exec_cluster.%s.sdc" % mode]
+    sdc = os.path.join(arguments.constraints, "exec_cluster.%s.sdc" % mode)
+    sources = netlists + [spef for _, spef in spefs] + [arguments.script, sdc]
     if newer(result, sources):
         return folder, 0
-    environment = dict(os.environ, FLAT_CORNER=corner, FLAT_MODE=mode, FLAT_OUT=folder,
+    environment = dict(os.environ, FLAT_CORNER=corner, FLAT_MODE=mode, FLAT_OUT=folder, FLAT_SDC=sdc,
                        FLAT_NETLISTS=" ".join(netlists),
                        FLAT_SPEFS=" ".join("%s %s" % pair for pair in spefs),
                        FLAT_PROPAGATED="0" if arguments.trial and not arguments.clocks else "1",
@@ -93,13 +95,14 @@ def judge_timing(sessions, label):
 def judge_clocks(sessions, label):
     failures, worst_boundary = 0, 0.0
     for (mode, corner), folder in sessions.items():
-        levels, unreached = collections.defaultdict(list), collections.defaultdict(list)
+        levels, unreached, middle = collections.defaultdict(list), collections.defaultdict(list), {}
         for line in open(os.path.join(folder, "latency.txt")):
             level, early, late, pin = line.split()
             if early == "none":
                 unreached[level].append(pin)
             else:
                 levels[level].append((float(early), float(late)))
+                middle[pin.rsplit("/", 1)[0]] = (float(early) + float(late)) / 2
         for level in sorted(levels):
             times = levels[level]
             middles = [(early + late) / 2 for early, late in times]
@@ -111,23 +114,30 @@ def judge_clocks(sessions, label):
             print("FAIL  %s %s %-8s the rising edge reaches no clock pin of %d flops, first %s"
                   % (mode, corner, level, len(unreached[level]), unreached[level][0]))
 
+        # Skew of a path across a boundary: the capturing register's arrival less the launching one's,
+        # each the middle of its early and late arrival, so that the derates do not count
         bar = 1000 * max(SKEW_SHARE * MODES[mode], SKEW_FLOOR_NS)
         crossings = collections.defaultdict(list)
         for line in open(os.path.join(folder, "boundary.txt")):
-            instance, side, skew, start, end = line.split()
-            crossings[instance].append((abs(float(skew)), side, start, end))
+            instance, side, _, start, end = line.split()
+            launch, capture = start.rsplit("/", 1)[0], end.rsplit("/", 1)[0]
+            if launch not in middle or capture not in middle:
+                failures += 1
+                print("FAIL  %s %s %-8s no clock arrival for %s or %s" % (mode, corner, instance, launch, capture))
+                continue
+            crossings[instance].append((middle[capture] - middle[launch], launch, capture))
         for instance in sorted(sum(INSTANCES.values(), [])):
             if not crossings[instance]:
                 failures += 1
                 print("FAIL  %s %s %-8s no path from a register to a register crosses its pins" % (mode, corner, instance))
                 continue
-            skew, side, start, end = max(crossings[instance])
-            ok = skew <= bar
+            skew, launch, capture = max(crossings[instance], key=lambda item: abs(item[0]))
+            ok = abs(skew) <= bar
             failures += not ok
-            worst_boundary = max(worst_boundary, skew / bar)
-            print("%s  %s %s %-8s boundary skew %.1f ps (at most %.1f) over %d paths, worst %s %s to %s"
+            worst_boundary = max(worst_boundary, abs(skew) / bar)
+            print("%s  %s %s %-8s boundary skew %+.1f ps (at most %.1f) over %d paths, worst %s to %s"
                   % ("pass" if ok else "FAIL", mode, corner, instance, skew, bar, len(crossings[instance]),
-                     "setup" if side == "max" else "hold", start, end))
+                     launch, capture))
     verdict = "FAIL" if failures else "PASS"
     print("clock%s: %s worst boundary skew %.0f%% of its limit, %d items failed, at SS and FF in %s"
           % (label, verdict, 100 * worst_boundary, failures, " and ".join(MODES)))
@@ -141,8 +151,15 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--trial", action="store_true", help="placed netlists without parasitics")
     parser.add_argument("--clocks", action="store_true", help="clock arrival rather than slack")
+    parser.add_argument("--level", action="append", default=[], metavar="LEVEL=DIR",
+                        help="a level's sign-off results elsewhere than under --signoff")
+    parser.add_argument("--netlist", action="append", default=[], metavar="LEVEL=FILE",
+                        help="a level's netlist in place of its sign-off result's")
+    parser.add_argument("--constraints", default="constraints", help="folder of the top's SDC for each mode")
     parser.add_argument("--jobs", type=int, default=4)
     arguments = parser.parse_args()
+    arguments.folders = dict(pair.split("=", 1) for pair in arguments.level)
+    arguments.netlists = dict(pair.split("=", 1) for pair in arguments.netlist)
     arguments.script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "flat_timing.tcl")
     name = "clock" if arguments.clocks else "flat-timing"
     label = " (TRIAL: placed netlists, no parasitics%s)" % ("" if arguments.clocks else ", ideal clocks") \

@@ -32,8 +32,13 @@ foreach {instance spef} $::env(FLAT_SPEFS) {
 
 # Once the trees are built, the port budgets count from the mean clock arrival
 set clock_tree_built $::env(FLAT_PROPAGATED)
-read_sdc constraints/exec_cluster.$mode.sdc
+read_sdc $::env(FLAT_SDC)
 if {$clock_tree_built} { set_propagated_clock [all_clocks] }
+
+# With its enable held at 1 the timer passes no rising edge through the kit's clock gate, which would
+# leave every register behind a gate untimed in shift mode. The enable is left free there instead, so
+# that those registers are timed, functional paths too, against the shift clock.
+if {$mode eq "shift"} { unset_case_analysis [get_ports scan_en] }
 
 # The SRAMs are timed from their typical view, so they carry twice the derate, as in the slices' own
 # constraints, which the top's do not reach.

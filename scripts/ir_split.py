@@ -39,6 +39,15 @@ def main():
             return 1
         levels[path] = (rails, worst)
 
+    # The top's drop counts only if its power took each partition's from the partition's own run
+    notes = json.load(open(arguments.top)).get("checks", {}).get("power", {}).get("notes", [])
+    for path in arguments.partition:
+        level = os.path.basename(os.path.dirname(path))
+        if not any(re.match(r"each %s counts with the .* of its own run" % re.escape(level), note) for note in notes):
+            print("ir-split: FAIL cannot run, the top's power leaves out %s's own run (only a whole run of %s "
+                  "that passes gives it)" % (level, level))
+            return 1
+
     # A rail that a report does not itemize counts with that level's worst drop
     top_rails, top_worst = levels[arguments.top]
     names = sorted(set(top_rails).union(*(levels[path][0] for path in arguments.partition)) or {"all"})

@@ -30,14 +30,51 @@ def patched_rtl(source, target, patches):
         open(path, "w").write(text.replace(old, new))
 
 
+def slow_sdc(source, target, period_ps):
+    """The top's constraints of both modes, with the functional clock's period cut to period_ps."""
+    os.makedirs(target, exist_ok=True)
+    for mode in ("func", "shift"):
+        text = open(os.path.join(source, "exec_cluster.%s.sdc" % mode)).read()
+        if mode == "func":
+            old = "create_clock -name clk -period 833 "
+            assert text.count(old) == 1
+            text = text.replace(old, "create_clock -name clk -period %d " % period_ps)
+        open(os.path.join(target, "exec_cluster.%s.sdc" % mode), "w").write(text)
+
+
+def late_slice_clock(source, target, instance, cell):
+    """The top's netlist with the cell that drives INSTANCE's clock pin swapped for CELL, a delay cell
+    with the same A and Y pins."""
+    text = open(source).read()
+    match = re.search(r"\b%s \((?:[^;]*?)\.clk\(([^)]+)\)" % re.escape(instance), text, re.S)
+    assert match, instance
+    net = match.group(1).strip()
+    driver = re.compile(r"^(\s*)(\w+)(\s+\S+\s*\((?:(?!\);).)*?\.Y\(%s\))" % re.escape(net), re.M | re.S)
+    found = driver.search(text)
+    assert found, net
+    swapped = text[:found.start(2)] + cell + text[found.end(2):]
+    open(target, "w").write(swapped)
+    return "%s (drove %s, was %s)" % (cell, net, found.group(2))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True)
     parser.add_argument("--crossbar-def", required=True)
     parser.add_argument("--rtl", default="rtl")
+    parser.add_argument("--top-netlist", help="the routed top's netlist, for the flat timing and clock checks")
     arguments = parser.parse_args()
     out = arguments.out
     os.makedirs(out, exist_ok=True)
+
+    if arguments.top_netlist:
+        # Flat timing: the functional clock at 400 ps in place of 833
+        slow_sdc("constraints", os.path.join(out, "constraints"), 400)
+        # Clock: slice 1's branch behind a delay cell
+        swap = late_slice_clock(arguments.top_netlist, os.path.join(out, "exec_cluster.v"), "u_slice1",
+                                "HB4xp67_ASAP7_75t_R")
+        print("bad inputs in %s; the clock of u_slice1 now passes %s" % (out, swap))
+        return
 
     # Scan: a flop that no longer shifts
     victim = broken_scan_def(arguments.crossbar_def, os.path.join(out, "operand_xbar.def"))
@@ -75,7 +112,9 @@ def main():
                  for net, value in (("VDD", vdd), ("VSS", vss))]
         os.makedirs(os.path.join(out, "signoff", level), exist_ok=True)
         with open(os.path.join(out, "signoff", level, "report.json"), "w") as stream:
-            json.dump({"figures": {"ir_drop_pct": max(vdd, vss)}, "checks": {"ir": {"items": items}}}, stream)
+            notes = ["each %s counts with the 1 mW of its own run" % other for other in ("lane_slice", "operand_xbar")]
+            json.dump({"figures": {"ir_drop_pct": max(vdd, vss)},
+                       "checks": {"ir": {"items": items}, "power": {"notes": notes}}}, stream)
 
     print("bad inputs in %s; the open SE pin is on %s" % (out, victim))
 

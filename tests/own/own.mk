@@ -28,7 +28,22 @@ selftest-ir-split: $(BAD)/inputs.txt
 	@python3 scripts/ir_split.py --limit $(IR_LIMIT_PCT) --top $(BAD)/signoff/exec_cluster/report.json \
 	    $(foreach level,lane_slice operand_xbar,--partition $(BAD)/signoff/$(level)/report.json)
 
-SELFTESTS := scan-shift reset-x latency slvt outline ir-split
+# Flat timing and clock arrival, on the sign-off runs' netlists and parasitics: the functional clock at
+# 400 ps, and slice 1's clock branch behind a delay cell
+$(BAD)/flat/inputs.txt: tests/own/bad_inputs.py $(SIGNOFF_RESULTS)/exec_cluster/layout/final.v
+	@mkdir -p $(@D)
+	@python3 tests/own/bad_inputs.py --out $(@D) --crossbar-def $(call placed_def,operand_xbar) \
+	    --top-netlist $(SIGNOFF_RESULTS)/exec_cluster/layout/final.v > $@
+
+selftest-flat-timing: $(BAD)/flat/inputs.txt
+	@python3 scripts/flat_timing.py --signoff $(SIGNOFF_RESULTS) --constraints $(BAD)/flat/constraints \
+	    --out $(BAD)/flat/timing
+
+selftest-clock: $(BAD)/flat/inputs.txt
+	@python3 scripts/flat_timing.py --signoff $(SIGNOFF_RESULTS) --netlist exec_cluster=$(BAD)/flat/exec_cluster.v \
+	    --out $(BAD)/flat/clock --clocks
+
+SELFTESTS := scan-shift reset-x latency slvt outline ir-split flat-timing clock
 
 .PHONY: checks-selftest $(addprefix selftest-,$(SELFTESTS))
 checks-selftest:
