@@ -38,9 +38,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after the first global placement"
 
-# The crossbar at its own ports: every output in every cycle, rows or none
-[[extra_bench]]
-top = "operand_xbar_tb"
-files = ["tb/operand_xbar_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+seed=1", "+seed=2"]

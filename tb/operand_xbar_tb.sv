@@ -4,7 +4,8 @@
 // Random rows and patterns, with the pattern valid only now and then, against a model of the crossbar's
 // registers as the microarchitecture states them: the pattern takes one register and the word indices a
 // second one that loads only on a valid pattern; rows and operands take one register each. Every output is
-// compared in every cycle after the first reset, with or without a row, and resets come at random.
+// compared in every cycle after the first reset, with or without a row, the operand data once a pattern has
+// loaded the word indices, and resets come at random.
 
 module operand_xbar_tb;
 
@@ -59,8 +60,8 @@ module operand_xbar_tb;
   );
 
   // Model state
-  logic model_rst;
-  logic model_pattern_valid;
+  logic model_rst = 1'b1;
+  logic model_pattern_valid = 1'b0;
   logic [15:0] model_pattern;
   logic [3:0][1:0][3:0] model_a_index;
   logic [3:0][1:0][3:0] model_b_index;
@@ -68,6 +69,8 @@ module operand_xbar_tb;
   logic [15:0][WORD-1:0] model_words;
   logic [3:0] model_opd_valid;
   logic [3:0][511:0] model_opd_data;
+  logic model_index_known = 1'b0;
+  logic model_data_known = 1'b0;
 
   function automatic logic [3:0] index(logic [3:0] base, logic [3:0] step, int n);
     return base + 4'(step * 4'(n));
@@ -94,11 +97,13 @@ module operand_xbar_tb;
   // compared half a cycle after the edge that made them.
   initial begin
     int quiet;
+    int reset_left;
     logic [3:0][1:0][3:0] next_a_index;
     logic [3:0][1:0][3:0] next_b_index;
     logic [3:0][511:0] next_opd_data;
 
     quiet = 0;
+    reset_left = 0;
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       @(negedge clk);
 
@@ -118,11 +123,13 @@ module operand_xbar_tb;
         end
       end
       model_opd_data = next_opd_data;
+      model_data_known = model_index_known;
       model_opd_valid = model_rst ? 4'b0 : model_row_valid;
       model_row_valid = model_rst ? 4'b0 : row_valid_in;
       model_words = row_data_in;
       model_a_index = next_a_index;
       model_b_index = next_b_index;
+      model_index_known = model_index_known || model_pattern_valid;
       model_pattern_valid = model_rst ? 1'b0 : ctl_valid;
       model_pattern = {ctl_b_step, ctl_b_base, ctl_a_step, ctl_a_base};
       model_rst = ctl_rst;
@@ -135,8 +142,9 @@ module operand_xbar_tb;
           if (errors < 10)
             $display("cycle %0d: opd valid %b, expected %b", cycle, opd_valid_out, model_opd_valid);
         end
+        // The word index registers have no reset, so operand data is known only once a pattern has loaded them
         for (int p = 0; p < 4; p++) begin
-          if (opd_data_out[p] !== model_opd_data[p]) begin
+          if (model_data_known && opd_data_out[p] !== model_opd_data[p]) begin
             errors++;
             if (errors < 10)
               $display("cycle %0d: opd%0d data %h, expected %h", cycle, p, opd_data_out[p], model_opd_data[p]);
@@ -146,10 +154,15 @@ module operand_xbar_tb;
 
       // Next inputs: resets now and then, with no pattern in flight, a valid pattern at times, its rows one
       // cycle behind it as the slices send them, and patterns and rows that change while their valid is low.
-      // A pattern may also come during a reset, which must drop it.
+      // A pattern may also come during a reset, which must drop it from the reset's second cycle on, so later
+      // resets last two or three cycles.
       quiet = (ctl_valid || ctl_rst) ? 0 : quiet + 1;
       row_valid_in = (ctl_valid && !ctl_rst) ? 4'hf : 4'h0;
-      ctl_rst = (cycle < 3) || (quiet > 4 && $urandom_range(99) == 0);
+      if (reset_left == 0 && quiet > 4 && $urandom_range(99) == 0)
+        reset_left = 2 + $urandom_range(1);
+      ctl_rst = (cycle < 3) || reset_left > 0;
+      if (reset_left > 0)
+        reset_left--;
       ctl_valid = ctl_rst ? (cycle >= 1 && $urandom_range(1) == 0) : (quiet > 2 && $urandom_range(3) == 0);
       {ctl_b_step, ctl_b_base, ctl_a_step, ctl_a_base} = 16'($urandom);
       for (int p = 0; p < 4; p++)
