@@ -35,3 +35,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after the first global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["issue_data[85]", "issue_data[86]", "issue_data[87]", "issue_data[88]", "issue_data[89]", "issue_data[90]", "issue_data[91]", "issue_data[92]", "issue_data[93]", "issue_data[94]", "issue_data[95]"]
+reason = "bits 95 to 85 of the instruction word are reserved and ignored, as the interface specification's instruction word table says"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice*.scan_in", "u_xbar.scan_in"]
+reason = "scan_in[17:0] pass straight to the partitions' scan chains and carry data only while scan_en is high; in functional mode scan_en is 0, so every scan flip-flop in the partitions takes D and none samples these pins (the partitions' own crossing checks pass)"
