@@ -163,7 +163,9 @@ Sign-off plan
 -------------
 
 Each level has ``signoff/NAME.toml``, which includes the locked ``signoff/NAME.limits.toml``. The partitions
-are tested where they stand, by the top-level testbench. The workload run prints ``FIGURE mma_cycles`` and
+are tested where they stand, by the top-level testbench, except the crossbar, whose control logic the slices
+see only in the cycles they take a row. It has its own testbench at its ports, which compares every output in
+every cycle. The workload run prints ``FIGURE mma_cycles`` and
 ``FIGURE fma_issue_stalls``. Our own scripts cover flat timing across both levels, the scan shift through every
 chain, a four-state reset check, utilization, channel widths, the SLVT share, clock skew and insertion delay,
 the broadcast latency and the floorplan and pin rules.

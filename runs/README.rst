@@ -64,6 +64,11 @@ Run   Level          Stage reached  WNS ps   TNS ps   Hold ps   Overflow  Area u
 15    exec_cluster   routed         +41.6    0        +2.3      0 DRC     132,497    not read   top_routing
 16    lane_slice     routed         +7.5     0        +8.2      0 DRC     18,697     not read   top_routing
 16    exec_cluster   routed         -27.5    -92.2    -79.1     0 DRC     132,522    not read   top_routing
+17    exec_cluster   routed         not read not read not read  111 DRC   not read   not read   top_port_buffers
+18    exec_cluster   routed         not read not read not read  100 DRC   not read   not read   top_port_buffers
+19    exec_cluster   routed         +1.6     0        +13.8     0 DRC     132,943    not read   top_port_buffers
+20    exec_cluster   routed         +1.5     0        +11.0     0 DRC     not read   not read   top_port_buffers
+21    exec_cluster   routed         -3.4     not read +8.0      0 DRC     not read   not read   top_port_buffers
 ===== ============== ============== ======== ======== ========= ========= ========== ========== =================
 
 Run 1 used the plan's 160 um slice (81 % utilization). Runs 2 onwards use the 215 um slice and the
@@ -87,3 +92,12 @@ came out byte for byte equal to run 14's.
 After run 11 the placed levels pass the floorplan check (``make check-floorplan-LEVEL``): utilization
 59.5 % for the slice and 59.2 % for the crossbar, every scan flop in 4, 2 and 2 chains, and the SLVT share
 at 6.4 % (slice), 0 % (crossbar) and 5.5 % (top) of the placed cells.
+
+Runs 17 to 21 put buffers at the top's L1 ports in rows restored under the slices, on run 14's
+partitions. Their figures are the flow's final reports; 17 and 18 stopped at extraction on shorts. They mended
+the L1 hold misses but left 181 to 369 pins over the slew limit, and were dropped (``top_port_buffers``).
+
+On 2026-12-24 every level of run 14 had a whole sign-off run: the slice and the crossbar pass
+(``lane_slice/signoff.txt``, ``operand_xbar/signoff.txt``), the top fails on slew, port buffers, L1 hold
+and its IR drop (``exec_cluster/signoff.txt``). Flat timing across both levels (``flat_timing.txt``) and
+the clock arrival across the boundaries (``clock.txt``) ran on those runs' netlists and parasitics.
