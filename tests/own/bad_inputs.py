@@ -19,6 +19,16 @@ def broken_scan_def(source, target):
     return victim
 
 
+def moved_pin_def(source, target):
+    """The placed crossbar with row0_data[5], a west-edge pin, moved to the east edge."""
+    text = open(source).read()
+    die = re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text)
+    match = re.search(r"(- row0_data\[5\] .*?\+ FIXED \( )(\d+)( \d+ \))", text, re.S)
+    assert die and match
+    east = int(die.group(3)) - int(match.group(2))
+    open(target, "w").write(text[:match.start(2)] + str(east) + text[match.end(2):])
+
+
 def patched_rtl(source, target, patches):
     """A copy of the RTL with each (file, old, new) replaced once."""
     shutil.rmtree(target, ignore_errors=True)
@@ -61,6 +71,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True)
     parser.add_argument("--crossbar-def", required=True)
+    parser.add_argument("--placed-def", help="the crossbar after detailed placement, for the floorplan check")
     parser.add_argument("--rtl", default="rtl")
     parser.add_argument("--top-netlist", help="the routed top's netlist, for the flat timing and clock checks")
     arguments = parser.parse_args()
@@ -78,6 +89,9 @@ def main():
 
     # Scan: a flop that no longer shifts
     victim = broken_scan_def(arguments.crossbar_def, os.path.join(out, "operand_xbar.def"))
+
+    # Floorplan: a west-edge pin on the east edge
+    moved_pin_def(arguments.placed_def or arguments.crossbar_def, os.path.join(out, "operand_xbar_pins.def"))
 
     # Reset: the L1 request fields without their reset
     patched_rtl(arguments.rtl, os.path.join(out, "rtl_reset"), [

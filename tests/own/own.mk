@@ -2,9 +2,10 @@
 
 BAD := $(CHECKS)/bad
 
-$(BAD)/inputs.txt: tests/own/bad_inputs.py $(call placed_def,operand_xbar)
+$(BAD)/inputs.txt: tests/own/bad_inputs.py $(call placed_def,operand_xbar) $(BUILD)/operand_xbar/detail/detail.def
 	@mkdir -p $(BAD)
-	@python3 tests/own/bad_inputs.py --out $(BAD) --crossbar-def $(call placed_def,operand_xbar) > $@
+	@python3 tests/own/bad_inputs.py --out $(BAD) --crossbar-def $(call placed_def,operand_xbar) \
+	    --placed-def $(BUILD)/operand_xbar/detail/detail.def > $@
 
 $(BAD)/operand_xbar/netlist.v: $(BAD)/inputs.txt
 	@$(call write_netlist,$(BAD)/operand_xbar.def,$@)
@@ -17,6 +18,9 @@ selftest-reset-x: $(BAD)/inputs.txt
 
 selftest-latency: $(BAD)/inputs.txt
 	$(call rtl_simulation,latency,tests/own/latency_tb.sv,latency_tb,$(BAD)/latency,$(patsubst rtl/%,$(BAD)/rtl_latency/%,$(CHECK_RTL)),LATENCY)
+
+selftest-floorplan: $(BAD)/inputs.txt
+	@python3 scripts/check_floorplan.py operand_xbar $(BAD)/operand_xbar_pins.def
 
 selftest-slvt: $(BAD)/inputs.txt
 	@python3 scripts/vt_share.py --limit $(SLVT_LIMIT_PCT) bad=$(BAD)/slvt.v
@@ -43,7 +47,7 @@ selftest-clock: $(BAD)/flat/inputs.txt
 	@python3 scripts/flat_timing.py --signoff $(SIGNOFF_RESULTS) --netlist exec_cluster=$(BAD)/flat/exec_cluster.v \
 	    --out $(BAD)/flat/clock --clocks
 
-SELFTESTS := scan-shift reset-x latency slvt outline ir-split flat-timing clock
+SELFTESTS := scan-shift reset-x latency floorplan slvt outline ir-split flat-timing clock
 
 .PHONY: checks-selftest $(addprefix selftest-,$(SELFTESTS))
 checks-selftest:
