@@ -28,11 +28,12 @@ ci:
 ci-step-function-%:
 	signoff run signoff/$*.toml --only $(CI_FUNCTION) --out $(CI_OUT)/$*.function
 
-# The flow at full size through detailed routing at every level; the top is placed on the routed partitions
+# The flow at full size through detailed routing and GDS at every level; the top is placed on the routed
+# partitions
 ci-step-flow:
 	$(MAKE) --no-print-directory -j2 all-place
-	$(MAKE) --no-print-directory -j2 route-lane_slice route-operand_xbar
-	$(MAKE) --no-print-directory route-exec_cluster
+	$(MAKE) --no-print-directory -j2 route-lane_slice route-operand_xbar gds-lane_slice gds-operand_xbar
+	$(MAKE) --no-print-directory route-exec_cluster gds-exec_cluster
 
 ci-step-flow-check-%:
 	$(MAKE) --no-print-directory check-flow-$*

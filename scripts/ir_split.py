@@ -18,6 +18,9 @@ def drops(path):
         value = re.match(r"\s*(-?[\d.]+(?:e-?\d+)?) %", item.get("text", ""))
         if match and value:
             rails[match.group(1)] = float(value.group(1))
+    # A run of chosen checks itemizes the rails but writes no figures
+    if worst is None and rails:
+        worst = max(rails.values())
     return rails, worst
 
 
