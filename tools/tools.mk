@@ -17,9 +17,12 @@ endef
 # Layout
 PNR := laypnr -exit -no_splash -threads $(THREADS)
 
+# The router's own commands, which the layout scripts reach through the procedures of this file
+LAYOUT_HOOKS := tools/layout.tcl
+
 # run_layout: level, stage, input (netlist or database), output folder, optional environment and log name
 define run_layout
-LEVEL=$(1) STAGE=$(2) STAGE_IN=$(3) STAGE_OUT=$(4) $(5) $(PNR) flow/$(2).tcl > $(4)/$(2)$(if $(6),.$(6)).log 2>&1
+LEVEL=$(1) STAGE=$(2) STAGE_IN=$(3) STAGE_OUT=$(4) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(5) $(PNR) flow/$(2).tcl > $(4)/$(2)$(if $(6),.$(6)).log 2>&1
 endef
 
 # Pictures
@@ -30,6 +33,6 @@ ROUTE_THREADS := 8
 ROUTE_CPUS    ?= 0-7
 
 define run_routing
-LEVEL=$(1) STAGE=$(2) STAGE_IN=$(3) STAGE_OUT=$(4) $(5) taskset -c $(ROUTE_CPUS) \
+LEVEL=$(1) STAGE=$(2) STAGE_IN=$(3) STAGE_OUT=$(4) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(5) taskset -c $(ROUTE_CPUS) \
 laypnr -exit -no_splash -threads $(ROUTE_THREADS) flow/$(2).tcl > $(4)/$(2).log 2>&1
 endef
