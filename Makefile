@@ -46,7 +46,7 @@ endef
 
 # Layout stages, each from the result of the one before
 define stage_rules
-$(BUILD)/$(1)/$(2)/inputs.sha: $(3) flow/setup.tcl flow/$(2).tcl flow/$(1).tcl constraints/$(1).func.sdc $(4) $(stage_files_$(2)) $(if $(stage_env_$(2)),constraints/$(1).shift.sdc) FORCE
+$(BUILD)/$(1)/$(2)/inputs.sha: $(3) flow/setup.tcl $(LAYOUT_HOOKS) flow/$(2).tcl flow/$(1).tcl constraints/$(1).func.sdc $(4) $(stage_files_$(2)) $(if $(stage_env_$(2)),constraints/$(1).shift.sdc) FORCE
 	$$(call stamp)
 
 $(BUILD)/$(1)/$(2)/$(2).odb: $(BUILD)/$(1)/$(2)/inputs.sha
@@ -85,7 +85,7 @@ runs/$(1)/placed.png: $(BUILD)/$(1)/detail/detail.odb
 	LEVEL=$(1) PICTURE_DEF=$(BUILD)/$(1)/detail/detail.def PICTURE=$$@ $(VIEWER) flow/picture.tcl > $(BUILD)/$(1)/detail/picture.log 2>&1
 
 # Global routing of the placed level, for its congestion
-$(BUILD)/$(1)/congestion/inputs.sha: $(BUILD)/$(1)/detail/detail.odb flow/setup.tcl flow/congestion.tcl flow/$(1).tcl FORCE
+$(BUILD)/$(1)/congestion/inputs.sha: $(BUILD)/$(1)/detail/detail.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/congestion.tcl flow/$(1).tcl FORCE
 	$$(call stamp)
 
 $(BUILD)/$(1)/congestion/congestion.rpt: $(BUILD)/$(1)/congestion/inputs.sha
@@ -113,7 +113,7 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(
 # in a session of its own. The views are written without the driving cell at the ports, which would
 # count into every arc.
 define abstract_rules
-$(BUILD)/$(1)/abstract/inputs.sha: $(BUILD)/$(1)/final/final.odb flow/setup.tcl flow/abstract.tcl flow/$(1).tcl constraints/$(1).func.sdc FORCE
+$(BUILD)/$(1)/abstract/inputs.sha: $(BUILD)/$(1)/final/final.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/abstract.tcl flow/$(1).tcl constraints/$(1).func.sdc FORCE
 	$$(call stamp)
 
 $(BUILD)/$(1)/abstract/$(1).lef: $(BUILD)/$(1)/abstract/inputs.sha

@@ -9,7 +9,7 @@ estimate_parasitics -placement
 # Tree
 # The SRAMs stay sinks of the register tree. The tree builder balances them with the registers, where
 # an SRAM hung on the nearest ungated leaf afterwards was clocked up to 70 ps late.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}[clock_tree_options]
 report_cts -out_file $stage_out/cts.rpt
 
 # Constraints again, now against the tree's mean arrival

@@ -9,10 +9,9 @@ source flow/setup.tcl
 source flow/report.tcl
 
 set extraction [list -ext_model_file $platform/rcx_patterns.rules]
-extract_parasitics {*}$extraction -for_timing
+extract_for_timing $extraction
 read_constraints
-repair_routed_timing -setup_margin 0 -hold_margin $routed_hold_margin -all_gains -rounds 6 -extract_args $extraction \
-    -route_args [list -verbose 0]
+repair_routed $routed_hold_margin $extraction
 
 # Fill
 # Every gap in the rows gets a filler of its neighbours' threshold voltage, so that wells, implants and
@@ -34,12 +33,8 @@ foreach net {VDD VSS} {
     puts $report $text
     close $report
 }
-with_output_to_variable text { set faults [check_wiring -verbose] }
-set report [open $stage_out/wiring.rpt w]
-puts $report "faults $faults"
-puts $report $text
-close $report
-detailed_route -check_only -output_drc $stage_out/drc.rpt
+report_wiring $stage_out/wiring.rpt
+report_route_drc $stage_out/drc.rpt
 
 # Timing on extracted wires, read back from the SPEF that is handed off
 extract_parasitics {*}$extraction

@@ -5,14 +5,14 @@ proc report_timing_figures {} {
     report_tns -digits 1 > $::stage_out/tns.rpt
     report_worst_slack -min -digits 1 > $::stage_out/hold.rpt
     set scenes [open $::stage_out/scenes.rpt w]
-    foreach scene [sta::scenes] {
+    foreach scene [scene_names] {
         foreach side {max min} {
             with_output_to_variable text {
-                report_checks -path_delay $side -scenes [$scene name] -format end -group_path_count 1 -digits 1
+                report_checks -path_delay $side -scenes $scene -format end -group_path_count 1 -digits 1
             }
             set slack "none"
             regexp {(-?[0-9.]+) \((?:VIOLATED|MET)\)} $text -> slack
-            puts $scenes [format "%-10s %-4s %s" [$scene name] $side $slack]
+            puts $scenes [format "%-10s %-4s %s" $scene $side $slack]
         }
     }
     close $scenes
@@ -36,7 +36,7 @@ proc report_clock_spread {clock} {
     }
     set head "([get_name [get_clocks $clock]] ^) r "
     set out [open $::stage_out/clock.rpt w]
-    dict for {corner pins} [::clock_arrival::sinks $clock] {
+    dict for {corner pins} [clock_sink_arrivals $clock] {
         if {[string match shift_* $corner]} continue
         set times [dict values $pins]
         set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]

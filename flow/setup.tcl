@@ -32,8 +32,9 @@ if {[llength $corners] > 1} {
 }
 suppress_message STA 1212
 suppress_message STA 1140
-suppress_message STA 1556
-suppress_message STA 3373
+
+# Hooks of the router in use
+source $::env(LAYOUT_HOOKS)
 
 # Design
 # The first stage starts from the netlist, the others from the database of the stage before.
