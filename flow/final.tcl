@@ -13,6 +13,39 @@ extract_for_timing $extraction
 read_constraints
 repair_routed $routed_hold_margin $extraction
 
+# Reroute of slow long wires
+# Wires from the channels to the crossbar cross a whole slice, where no buffer can stand. The router
+# can leave one of them winding round its neighbours, at up to 400 ps of slew against the limit of
+# 320. Such nets, with a load pin over slew_reroute_ps at the slow corner, are routed again on their
+# own, with the rest of the wiring in place, which straightens them.
+if {[info exists slew_reroute_ps]} {
+    set block [ord::get_db_block]
+    set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+    foreach {layers adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layers $adjustment
+    }
+    for {set round 1} {$round <= 4} {incr round} {
+        set nets {}
+        foreach net [$block getNets] {
+            set wire [$net getWire]
+            if {[$net getSigType] ne "SIGNAL" || $wire eq "NULL" || [$wire getLength] < [ord::microns_to_dbu 100]} continue
+            foreach pin [get_pins -quiet -of_objects [get_nets -quiet [string map {[ \\[ ] \\]} [$net getName]]]] {
+                if {[get_property $pin direction] eq "input" && [get_property $pin slew_max] > $slew_reroute_ps} {
+                    lappend nets $net
+                    break
+                }
+            }
+        }
+        puts "Slew reroute round $round: [llength $nets] nets"
+        if {[llength $nets] == 0} break
+        global_route -start_incremental
+        foreach net $nets { odb::dbWire_destroy [$net getWire] }
+        global_route -end_incremental
+        detailed_route -verbose 0
+        extract_for_timing $extraction
+    }
+}
+
 # Fill
 # Every gap in the rows gets a filler of its neighbours' threshold voltage, so that wells, implants and
 # rails run through. Decap cells stay out, since their metal could break spacing to the routed wires.
