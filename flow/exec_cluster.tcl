@@ -54,8 +54,9 @@ set pin_groups {
 # M6 straps, and the crossbar's M6 pins meet the M7 straps.
 # Sign-off's drop analysis draws a partition's current at the middle and the ends of each of its pin
 # shapes. A second set of M6 pairs therefore crosses the slices' M5 pins 0.2 to 0.6 um from their
-# middles and ends (y = 2.3, 74.9 and 147.4), and one more M7 pair runs over the crossbar's middle,
-# where its M6 pins draw their current. Without them the top dropped 1.55 % on VDD and 1.66 % on VSS.
+# middles and ends (y = 2.3, 74.9 and 147.4; at 2.3 only VDD, since the grid generator drops the VSS
+# strap beside the regular one at 3.08), and one more M7 pair runs over the crossbar's middle, where its
+# M6 pins draw their current. Without them the top dropped 1.55 % on VDD and 1.66 % on VSS.
 set grid_pin_layers {M7}
 set grid_straps {
     {M5 0.12 0.072 5.4 1.5}
@@ -96,6 +97,13 @@ set unbuffered_ports {l1_req_addr* l1_req_data* l1_rsp_data*}
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew    30
+
+# L1 hold at the slices' pins and the top's ports, which the clock stage evens out by delaying the
+# branch of the top's registers (about 13 ps a buffer at the fast corner, 25 at the slow one)
+set balance_inputs     {u_slice*/l1_rsp_*}
+set balance_outputs    {l1_req_*}
+set balance_partitions u_slice*
+set clock_delay_buffer BUFx4_ASAP7_75t_L
 
 # Repair behind the tree, in ps. The hold margin covers the difference between estimated and
 # extracted wires and the few ps that flat timing at the top reads worse than the block alone.

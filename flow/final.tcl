@@ -17,14 +17,14 @@ repair_routed $routed_hold_margin $extraction
 # Wires from the channels to the crossbar cross a whole slice, where no buffer can stand. The router
 # can leave one of them winding round its neighbours, at up to 400 ps of slew against the limit of
 # 320. Such nets, with a load pin over slew_reroute_ps at the slow corner, are routed again on their
-# own, with the rest of the wiring in place, which straightens them.
+# own, with the rest of the wiring in place, which straightens them, in up to eight rounds.
 if {[info exists slew_reroute_ps]} {
     set block [ord::get_db_block]
     set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
     foreach {layers adjustment} $layer_adjustments {
         set_global_routing_layer_adjustment $layers $adjustment
     }
-    for {set round 1} {$round <= 4} {incr round} {
+    for {set round 1} {$round <= 8} {incr round} {
         set nets {}
         foreach net [$block getNets] {
             set wire [$net getWire]
