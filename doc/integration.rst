@@ -26,8 +26,8 @@ The issue ports are timed with 330 ps outside the block, the L1 ports with 375 p
 arrival at the port registers. ``issue_ready``, ``issue_warp_busy`` and ``l1_rsp_ready`` come from registers.
 The L1 request fields come straight from the slices' output registers, 2 um from the pins. The L1 data and
 address ports have no buffer at the top, and reach the slices' own port buffers over those 2 um. Until that is
-closed, the L1 return inputs need 21 ps of hold outside the block at the fast corner (flat timing of both
-levels, ``runs/flat_timing.txt``).
+closed, the L1 return inputs need 14 ps of hold outside the block at the fast corner (flat timing of both
+levels on the top of run 36, ``runs/flat_timing.txt``).
 
 Scheduler
 ---------

@@ -69,6 +69,21 @@ Run   Level          Stage reached  WNS ps   TNS ps   Hold ps   Overflow  Area u
 19    exec_cluster   routed         +1.6     0        +13.8     0 DRC     132,943    not read   top_port_buffers
 20    exec_cluster   routed         +1.5     0        +11.0     0 DRC     not read   not read   top_port_buffers
 21    exec_cluster   routed         -3.4     not read +8.0      0 DRC     not read   not read   top_port_buffers
+22    lane_slice     global route   -195.0   not read +6.5      not read  not read   not read   top_closure
+23    exec_cluster   routed         +10.1    0        -44.2     0 DRC     not read   not read   top_closure
+24    exec_cluster   routed         -42.8    not read -77.2     0 DRC     not read   not read   top_closure
+25    exec_cluster   routed         +10.2    0        -44.1     0 DRC     not read   not read   top_closure
+26    lane_slice     global route   -168.3   not read +15.0     not read  not read   not read   top_closure
+27    exec_cluster   routed         -10.7    not read +14.2     0 DRC     not read   not read   top_closure
+28    exec_cluster   routed         +1.2     0        +15.3     0 DRC     not read   not read   top_closure
+29    exec_cluster   routed         not read not read not read  115 DRC   not read   not read   top_closure
+30    exec_cluster   routed         +2.9     0        +14.5     0 DRC     not read   not read   top_closure
+31    exec_cluster   routed         -3.9     not read +14.5     0 DRC     not read   not read   top_closure
+32    exec_cluster   routed         +36.0    0        -37.4     0 DRC     not read   not read   top_closure
+33    exec_cluster   clock tree     +26.8    0        -5.9      not run   not read   not read   top_closure
+34    exec_cluster   clock tree     +2.9     0        -63.0     not run   not read   not read   top_closure
+35    exec_cluster   routed         +7.9     0        +7.0      0 DRC     not read   not read   top_closure
+36    exec_cluster   routed         +7.9     0        +7.0      0 DRC     132,984    255,897    top_closure
 ===== ============== ============== ======== ======== ========= ========= ========== ========== =================
 
 Run 1 used the plan's 160 um slice (81 % utilization). Runs 2 onwards use the 215 um slice and the
@@ -101,3 +116,12 @@ On 2026-12-24 every level of run 14 had a whole sign-off run: the slice and the 
 (``lane_slice/signoff.txt``, ``operand_xbar/signoff.txt``), the top fails on slew, port buffers, L1 hold
 and its IR drop (``exec_cluster/signoff.txt``). Flat timing across both levels (``flat_timing.txt``) and
 the clock arrival across the boundaries (``clock.txt``) ran on those runs' netlists and parasitics.
+
+Runs 22 to 36 worked on the top's sign-off failures (``top_closure``). Runs 22 and 26 gave the slice's L1
+return pins a larger hold budget and were stopped at global routing. Runs 23, 24 and 27 to 35 were built
+in a scratch copy on run 14's partitions; 33 and 34 went only through the clock tree. Runs 25 and 36 are
+the flow of the repository, on partitions rebuilt from it whose final DEF and GDS equal run 14's byte for
+byte; run 36 (commit ``fafdaef``) is the one the README quotes. Run 25's and run 36's top had whole
+sign-off runs (``exec_cluster/signoff.txt`` holds run 36's). The hold column of these runs is the worse
+of SS and FF, from the flow's final reports.
+
