@@ -36,9 +36,12 @@ set_input_delay {*}$outside -max 550 [get_ports {xb_opd_*}]
 set_input_delay {*}$outside -min 0 [get_ports {xb_opd_*}]
 
 # L1 interface
-# These pins join the top's L1 ports by a short wire, so they get the top's L1 budget plus 20 ps.
+# These pins join the top's L1 ports through one buffer in the top's port band, 20 ps at SS with its
+# wire, so they get the top's L1 budget plus 20 ps. The slices at the ends of the strip are clocked up
+# to 30 ps after the top's registers at FF, since their clock wire crosses the next slice, against the
+# buffer's 10 ps, so the returning data may arrive 20 ps before the slice's mean clock.
 set_input_delay {*}$outside -max 395 [get_ports {l1_rsp_*}]
-set_input_delay {*}$outside -min 0 [get_ports {l1_rsp_*}]
+set_input_delay {*}$outside -min -20 [get_ports {l1_rsp_*}]
 set_output_delay {*}$outside -max 395 [get_ports {l1_req_*}]
 set_output_delay {*}$outside -min 0 [get_ports {l1_req_*}]
 

@@ -32,8 +32,9 @@ set_output_delay {*}$outside -max 2000 [get_ports {xb_row_* scan_out*}]
 set_output_delay {*}$outside -min 0 [get_ports {xb_row_* scan_out*}]
 
 # L1 interface
-# As in functional mode, the top's budget plus 20 ps for the wire to the top's ports.
+# As in functional mode: the top's budget plus the port band's 20 ps, and returning data up to 20 ps
+# before the slice's mean clock at FF.
 set_input_delay {*}$outside -max 2020 [get_ports {l1_rsp_*}]
-set_input_delay {*}$outside -min 0 [get_ports {l1_rsp_*}]
+set_input_delay {*}$outside -min -20 [get_ports {l1_rsp_*}]
 set_output_delay {*}$outside -max 2020 [get_ports {l1_req_*}]
 set_output_delay {*}$outside -min 0 [get_ports {l1_req_*}]
