@@ -25,14 +25,32 @@ set macro_places {
 set macro_halo {1 1}
 set soft_blockages {}
 
-# Below and above the slices the die keeps only a 2 um margin, where long wires on M2 to M4 ran the
-# length of a slice at a slew of up to 420 ps. Those layers are closed there, so such wires cross the
-# slices on M6 and M7. M5 stays open for the L1 wires, which run straight down to the slices' pins.
+# Above the slices the die keeps only a 2 um margin, where long wires on M2 to M4 ran the length of
+# a slice at a slew of up to 420 ps. Those layers are closed there, so such wires cross the slices on
+# M6 and M7.
 set routing_blockages {}
 foreach place [dict get $macro_places lane_slice] {
     set x [lindex $place 0]
-    lappend routing_blockages {M2 M3 M4} [list $x 0 [expr {$x + 215.04}] 2.016]
     lappend routing_blockages {M2 M3 M4} [list $x 148.016 [expr {$x + 215.04}] 150]
+}
+
+# Port band
+# The three rows under the slices, which the halo would cut, run the core's width and hold a buffer
+# for each L1 port at the port's x. The band and the bottom of the channels beside it are an exclusive
+# region, so that no other cell is placed there. Below the slices M2 is closed but for 0.1 um round
+# each buffer, since without that the router ran buses between the channels along the band on it for
+# up to 146 um, and capacity cuts there overflowed the band's own short jogs. The band's rails under a
+# slice are fed from the channels on either side, since M5 straps there would stand on the L1 ports.
+set port_band_rows  {1.08 1.35 1.62}
+set port_band_top   4.86
+set port_band_ports {l1_req_addr* l1_req_data* l1_rsp_data*}
+set port_band_cells {input BUFx2_ASAP7_75t_L output BUFx2_ASAP7_75t_SL}
+set port_band_window 0.1
+set port_band_wiring_top 2.016
+set strap_free_boxes {}
+foreach place [dict get $macro_places lane_slice] {
+    set x [lindex $place 0]
+    lappend strap_free_boxes [list [expr {$x - 1}] 0 [expr {$x + 216.04}] 2.016]
 }
 
 # Pins
@@ -88,8 +106,8 @@ set place_density 0.60
 set scan_ports {18 19}
 
 # Repair
-# The slices' L1 pins lie 2 um above the top's own, so those wires get no buffers.
-set unbuffered_ports {l1_req_addr* l1_req_data* l1_rsp_data*}
+# The port band's buffers are placed by script and kept as they are.
+set unbuffered_ports {}
 
 # Clock tree
 # LVT buffers keep the insertion delay, and with it the derated part of the skew, short. The skew
@@ -98,10 +116,8 @@ set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L B
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew    30
 
-# L1 hold at the slices' pins and the top's ports, which the clock stage evens out by delaying the
-# branch of the top's registers (about 13 ps a buffer at the fast corner, 25 at the slow one)
-set balance_inputs     {u_slice*/l1_rsp_*}
-set balance_outputs    {l1_req_*}
+# Partitions whose registers the clock stage evens out with the top's, by delay buffers ahead of the
+# branch of the top's registers or of a slice's clock pin (about 25 ps a buffer at SS, 13 at FF)
 set balance_partitions u_slice*
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 

@@ -19,6 +19,13 @@ repair_routed $routed_hold_margin $extraction
 # 320. Such nets, with a load pin over slew_reroute_ps at the slow corner, are routed again on their
 # own, with the rest of the wiring in place, which straightens them, in up to eight rounds.
 if {[info exists slew_reroute_ps]} {
+    # Sign-off times slews through the scan enable's tree, which case analysis holds constant here, so
+    # the enable is free while slews are judged and repaired.
+    foreach mode $modes {
+        set_mode $mode
+        unset_case_analysis [get_ports scan_en]
+    }
+    set_mode func
     set block [ord::get_db_block]
     set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
     foreach {layers adjustment} $layer_adjustments {
@@ -44,6 +51,11 @@ if {[info exists slew_reroute_ps]} {
         detailed_route -verbose 0
         extract_for_timing $extraction
     }
+    foreach mode $modes {
+        set_mode $mode
+        set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+    }
+    set_mode func
 }
 
 # Fill

@@ -40,6 +40,56 @@ lassign $macro_halo halo_x halo_y
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $halo_x -halo_width_y $halo_y
 
+# Port band
+# The band's rows, which the halo cut under the macros, are made whole again across the core, with a
+# tap every 25 um where the cut had left none. The band and the rows beside it up to port_band_top
+# form an exclusive region, which only the port buffers and the taps join.
+if {[info exists port_band_rows]} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]
+    set tap_width [$tap_master getWidth]
+    foreach y [lmap value $port_band_rows { ord::microns_to_dbu $value }] {
+        set pieces {}
+        foreach row [$block getRows] {
+            if {[lindex [$row getOrigin] 1] != $y} continue
+            set site [$row getSite]
+            set orient [$row getOrient]
+            lappend pieces [list [[$row getBBox] xMin] [[$row getBBox] xMax]]
+            odb::dbRow_destroy $row
+        }
+        if {![llength $pieces]} { error "no row at y [ord::dbu_to_microns $y] for the port band" }
+        set site_width [$site getWidth]
+        odb::dbRow_create $block BAND_$y $site [$core xMin] $y $orient HORIZONTAL \
+            [expr {([$core xMax] - [$core xMin]) / $site_width}] $site_width
+
+        set step [expr {[ord::microns_to_dbu 25] / $site_width * $site_width}]
+        set start [$core xMin]
+        foreach piece [concat [lsort -integer -index 0 $pieces] [list [list [$core xMax] [$core xMax]]]] {
+            lassign $piece piece_start piece_end
+            set last [expr {$piece_start - $tap_width}]
+            for {set x [expr {$start + $step / 2 / $site_width * $site_width}]} {$x < $last - $tap_width} {incr x $step} {
+                set tap [odb::dbInst_create $block $tap_master TAP_BAND_${y}_$x]
+                $tap setOrient $orient
+                $tap setLocation $x $y
+                $tap setPlacementStatus FIRM
+            }
+            set start $piece_end
+        }
+    }
+
+    set region [odb::dbRegion_create $block port_band]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [$core xMin] [$core yMin] [$core xMax] [ord::microns_to_dbu $port_band_top]
+    set group [odb::dbGroup_create $region port_band]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "TAPCELL_ASAP7_75t_R" &&
+            [lindex [$inst getLocation] 1] < [ord::microns_to_dbu $port_band_top]} {
+            $group addInst $inst
+        }
+    }
+}
+
 # Pins
 # Each group is spread evenly over its stretch of an edge, in the order listed. A group that follows
 # a macro puts each pin straight across from the macro pin on the same net.

@@ -42,6 +42,49 @@ foreach {master straps connections} $macro_grids {
 }
 
 pdngen
+
+# Supply shapes cleared from strap_free_boxes, {x1 y1 x2 y2} each: every strap, via, pad and pin inside
+if {[info exists strap_free_boxes]} {
+    set block [ord::get_db_block]
+    set boxes [lmap box $strap_free_boxes { lmap value $box { ord::microns_to_dbu $value } }]
+    set removed 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach shape [$swire getWires] {
+                foreach box $boxes {
+                    lassign $box x1 y1 x2 y2
+                    if {[$shape xMin] >= $x1 && [$shape xMax] <= $x2 && [$shape yMin] >= $y1 && [$shape yMax] <= $y2} {
+                        odb::dbSBox_destroy $shape
+                        incr removed
+                        break
+                    }
+                }
+            }
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} continue
+        foreach bpin [$bterm getBPins] {
+            set doomed {}
+            foreach shape [$bpin getBoxes] {
+                foreach box $boxes {
+                    lassign $box x1 y1 x2 y2
+                    if {[$shape xMin] >= $x1 && [$shape xMax] <= $x2 && [$shape yMin] >= $y1 && [$shape yMax] <= $y2} {
+                        lappend doomed $shape
+                        break
+                    }
+                }
+            }
+            foreach shape $doomed {
+                odb::dbBox_destroy $shape
+                incr removed
+            }
+        }
+    }
+    puts "supply shapes cleared: $removed"
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

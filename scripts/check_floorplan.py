@@ -43,6 +43,9 @@ UTILIZATION_TOLERANCE = 4.0
 SIDE_PIN_SHARE = 0.75
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 TRACK_PITCH = {"M4": 0.048, "M6": 0.064}
+BAND_WIRE_LIMIT = 5.0
+# The band's own layer, which it closes to other nets; M4 and M6 below the slices carry buses across them
+BAND_LAYERS = ["M2"]
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
 
 
@@ -58,7 +61,7 @@ class Checks:
 
 def read_settings(path, platform):
     """The settings that the check needs, as the flow's Tcl sets them."""
-    names = ["max_layer", "scan_ports", "macro_halo", "core_area"]
+    names = ["max_layer", "scan_ports", "macro_halo", "core_area", "port_band_rows", "port_band_top"]
     script = "set platform %s; set corner SS; source %s\n" % (platform, path)
     script += "".join("puts [join $%s]\n" % name for name in names)
     lines = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True).stdout.splitlines()
@@ -117,12 +120,25 @@ def read_def(path):
         pins[name] = (layer.group(1) if layer else None,
                       (float(placed.group(2)) / units, float(placed.group(3)) / units) if placed else None,
                       net.group(1) if net else None)
-    nets = {}
+    nets, wires = {}, {}
     for part in statements(text, "NETS"):
         name = part.split()[1]
-        nets[name] = re.findall(r"\( (\S+) (\S+) \)", part)
+        head = re.split(r"\+ (?:ROUTED|FIXED|COVER|USE|SOURCE)", part)[0]
+        nets[name] = re.findall(r"\( (\S+) (\S+) \)", head)
+        wires[name] = []
+        for piece in re.split(r"\+ ROUTED|\bNEW\b", part)[1:]:
+            layer = re.match(r"\s*(M\d)", piece)
+            if not layer:
+                continue
+            points = []
+            for x, y in re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", re.sub(r"RECT \([^)]*\)", "", piece)):
+                x = points[-1][0] if x == "*" else float(x) / units
+                y = points[-1][1] if y == "*" else float(y) / units
+                points.append((x, y))
+            for start, end in zip(points, points[1:]):
+                wires[name].append((layer.group(1), start, end))
     supply_layers = set(re.findall(r"(?:ROUTED|NEW) (M\d)", "\n".join(statements(text, "SPECIALNETS"))))
-    return die, components, pins, nets, supply_layers
+    return die, components, pins, nets, wires, supply_layers
 
 
 def unescape(name):
@@ -191,6 +207,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--settings", help="the level's layout settings (flow/LEVEL.tcl)")
     parser.add_argument("--lef", action="append", default=[], help="macro LEF files")
+    parser.add_argument("--routed", action="store_true", help="the DEF is routed: check the wires too")
     arguments = parser.parse_args()
 
     rules = RULES[arguments.level]
@@ -198,7 +215,7 @@ def main():
     settings = read_settings(arguments.settings or "flow/%s.tcl" % arguments.level, platform)
     cell_lefs = [os.path.join(platform, "lef/asap7sc7p5t_28_%s_1x_220121a.lef" % vt) for vt in ("L", "R", "SL")]
     sizes, macro_pins = read_lef_sizes(cell_lefs + arguments.lef)
-    die, components, pins, nets, supply_layers = read_def(arguments.def_file)
+    die, components, pins, nets, wires, supply_layers = read_def(arguments.def_file)
     checks = Checks()
 
     net_of_pin = {}
@@ -223,7 +240,8 @@ def main():
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     missing = {master for master, _ in components.values() if master not in sizes}
     checks.report(not missing, "every master has a size (%s)" % ", ".join(sorted(missing)[:5]))
-    used = sum(sizes[master][0] * sizes[master][1] for master, _ in components.values() if master in sizes)
+    used = sum(sizes[master][0] * sizes[master][1] for master, _ in components.values()
+               if master in sizes and not master.startswith("FILLER"))
     utilization = 100.0 * used / core_area
     if rules["utilization"] is None:
         print("info  utilization %.1f%% of the core (no target)" % utilization)
@@ -251,9 +269,18 @@ def main():
         if master.startswith("fakeram"):
             checks.report(sides <= {"east"} or sides <= {"west"},
                           "%s pins face %s" % (unescape(name), "/".join(sorted(sides))))
+    band_rows = [float(value) for value in settings.get("port_band_rows", [])]
+    band_top = float(settings["port_band_top"][0]) if settings.get("port_band_top") else None
+    band_cells = set()
+    if band_rows:
+        for port, (_, _, net) in pins.items():
+            if re.match(r"l1_(req_addr|req_data|rsp_data)\[", port):
+                band_cells.update(inst for inst, _ in nets.get(net, []) if inst != "PIN" and inst not in macros)
+        band_cells.update(name for name, (master, location) in components.items()
+                          if master.startswith("TAPCELL") and location and location[1] < band_top)
     intruders = []
     for name, (master, location) in components.items():
-        if name in macros or location is None:
+        if name in macros or name in band_cells or location is None or master.startswith("FILLER"):
             continue
         width, height = sizes.get(master, (0, 0))
         x, y, _ = location
@@ -316,6 +343,8 @@ def main():
             if name in macros or location is None:
                 continue
             width = sizes.get(master, (0, 0))[0]
+            if name in band_cells or master.startswith("FILLER"):
+                continue
             if not any(low - 0.01 <= location[0] and location[0] + width <= high + 0.01 for low, high in channels):
                 stray.append(name)
         checks.report(not stray, "top cells only in the channels and the centre column (%d outside)" % len(stray))
@@ -326,7 +355,11 @@ def main():
             if not re.match(r"l1_(req_addr|req_data|rsp_data)\[", name):
                 continue
             bit = int(re.search(r"\[(\d+)\]", name).group(1))
-            instance, pin = next(((inst, pin) for inst, pin in nets.get(net, []) if inst in macros), (None, None))
+            reach = list(nets.get(net, []))
+            for inst, _ in nets.get(net, []):
+                if inst in band_cells:
+                    reach += [pair for pin in ("A", "Y") for pair in nets.get(net_of_pin.get((inst, pin)), [])]
+            instance, pin = next(((inst, pin) for inst, pin in reach if inst in macros), (None, None))
             if instance is None:
                 below.append(name)
                 continue
@@ -335,7 +368,44 @@ def main():
             box = oriented_box(macro_pins[master][pin][1], width, height, orient)
             if abs(x + (box[0] + box[2]) / 2 - point[0]) > 0.05 or slices[bit // 128][1] != instance:
                 below.append(name)
-        checks.report(not below, "each slice's L1 pins straight below its own (%d not)" % len(below))
+        checks.report(not below, "each slice's L1 pins straight above its own ports (%d not%s)"
+                      % (len(below), ", first " + unescape(below[0]) if below else ""))
+
+        # Port band
+        checks.report(bool(band_rows), "port band rows set (%s)" % " ".join("%.2f" % y for y in band_rows))
+        misplaced = []
+        for name, (layer, point, net) in pins.items():
+            if not re.match(r"l1_(req_addr|req_data|rsp_data)\[", name):
+                continue
+            cells = [inst for inst, _ in nets.get(net, []) if inst != "PIN" and inst not in macros]
+            if len(cells) != 1 or not components[cells[0]][0].startswith("BUF"):
+                misplaced.append(name)
+                continue
+            master, (x, y, _) = components[cells[0]]
+            width = sizes[master][0]
+            if not any(abs(y - row) < 0.005 for row in band_rows) or abs(x + width / 2 - point[0]) > 0.3:
+                misplaced.append(name)
+        checks.report(not misplaced, "each L1 port's only cell is a buffer in the port band at the port's x "
+                      "(%d not%s)" % (len(misplaced), ", first " + unescape(misplaced[0]) if misplaced else ""))
+        strangers = [name for name, (master, location) in components.items()
+                     if location and band_top is not None and location[1] < band_top and name not in macros
+                     and name not in band_cells and not master.startswith("FILLER")]
+        checks.report(not strangers, "only port buffers, taps and fillers below %.2f um (%d other cells%s)"
+                      % (band_top or 0, len(strangers), ", first " + unescape(strangers[0]) if strangers else ""))
+        if arguments.routed:
+            band_edge = min(box[1] for _, name in slices for box in [boxes[name]])
+            routed = sum(len(segments) for segments in wires.values())
+            along = []
+            for net, segments in wires.items():
+                for layer, (x1, y1), (x2, y2) in segments:
+                    if layer in BAND_LAYERS and y1 == y2 and y1 < band_edge and abs(x2 - x1) > BAND_WIRE_LIMIT:
+                        along.append((abs(x2 - x1), net, layer))
+            along.sort(reverse=True)
+            checks.report(routed > 0 and not along,
+                          "no wire on %s along the port band over %.0f um (%d segments read, %d over%s)"
+                          % ("/".join(BAND_LAYERS), BAND_WIRE_LIMIT, routed, len(along),
+                             ", longest %.1f um on %s of %s" % (along[0][0], along[0][2], unescape(along[0][1]))
+                             if along else ""))
 
     # Scan chains
     sdfh = [name for name, (master, _) in components.items() if master.startswith("SDFH")]
