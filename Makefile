@@ -164,20 +164,6 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call routed_rules,$(level))))
 
-# Hand-off set: every level's GDS, netlist, parasitics and constraints, and the partitions' views
-HANDOFF := $(BUILD)/handoff
-
-.PHONY: views
-views: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).gds) \
-       $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/abstract/$(p).lef)
-	@mkdir -p $(HANDOFF)
-	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/final/$(level).gds $(BUILD)/$(level)/final/$(level).v \
-	    $(BUILD)/$(level)/final/$(level).spef $(BUILD)/$(level)/final/$(level).func.sdc \
-	    $(BUILD)/$(level)/final/$(level).shift.sdc $(HANDOFF)/ &&) true
-	$(foreach p,$(PARTITIONS),cp $(BUILD)/$(p)/abstract/$(p).lef \
-	    $(foreach corner,$(CORNERS),$(BUILD)/$(p)/abstract/$(p).$(corner).lib) $(HANDOFF)/ &&) true
-	@ls -l $(HANDOFF)
-
 # Equivalence of each level's last netlist with the RTL
 include tools/equiv.mk
 
@@ -186,3 +172,5 @@ include ci.mk
 
 # Reference model and testbench
 include tests/bench.mk
+
+include release.mk

@@ -27,10 +27,10 @@ OUTLINE_ASPECT  := 4.5
 OUTLINE_HEIGHT_UM := 150
 OUTLINE_WIDTH_UM  ?= 966.696
 
-CHECK_NAMES := scan-shift reset-x latency slvt outline ir-split flat-timing clock
+CHECK_NAMES := scan-shift reset-x latency latency-netlist floorplan slvt outline ir-split flat-timing clock
 
 .PHONY: checks $(addprefix check-,$(CHECK_NAMES)) $(addprefix check-scan-shift-,$(CHECK_LEVELS)) \
-        check-flat-timing-trial check-clock-trial
+        check-flat-timing-trial check-clock-trial check-latency-netlist
 
 checks:
 	@failed=0; for check in $(CHECK_NAMES); do \
@@ -96,8 +96,44 @@ endef
 check-reset-x:
 	$(call rtl_simulation,reset-x,tests/own/reset_x_tb.sv,reset_x_tb,$(CHECKS)/reset_x,$(CHECK_RTL),RESET)
 
+# Broadcast latency and the four-tile MMA, on the RTL or on the routed netlists of all three levels
+LATENCY_NETLISTS ?= $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/final/$(level).v)
+LATENCY_PLUSARGS ?=
+
+# latency_simulation: name, output folder, design files, file list lines ahead of them
+define latency_simulation
+@mkdir -p $(2)
+@python3 scripts/cell_models.py --liberty $(LIBERTY_DIR) -o $(2)/cells.v $(3) > $(2)/cells.log || { cat $(2)/cells.log; exit 1; }
+@printf '%s\n' $(4) $(LATENCY_PLUSARGS) $(2)/cells.v tb/fakeram_256x128.sv $(3) tests/own/latency_tb.sv > $(2)/files.f
+@$(call run_check_simulation,$(2)/files.f,latency_tb,$(2)/simulation.log); \
+    status=$$?; grep -h "^mma" $(2)/simulation.log; (exit $$status); \
+    $(call check_verdict,$(1),$(2)/simulation.log,LATENCY)
+endef
+
 check-latency:
-	$(call rtl_simulation,latency,tests/own/latency_tb.sv,latency_tb,$(CHECKS)/latency,$(CHECK_RTL),LATENCY)
+	$(call latency_simulation,latency,$(CHECKS)/latency,$(CHECK_RTL))
+
+check-latency-netlist:
+	@$(if $(LATENCY_NETLISTS),,echo "latency-netlist: FAIL cannot run, LATENCY_NETLISTS names no netlist"; exit 1)
+	@for netlist in $(LATENCY_NETLISTS); do [ -f $$netlist ] && continue; \
+	    echo "latency-netlist: FAIL cannot run, $$netlist is missing"; exit 1; done
+	$(call latency_simulation,latency-netlist,$(CHECKS)/latency_netlist,$(LATENCY_NETLISTS),+define+NETLIST)
+
+# Floorplan and scan rules of every routed level, on its final DEF with its wires
+# The macro LEFs are the Makefile's macro_lef_LEVEL, as for check-floorplan-LEVEL.
+# floorplan_rules: level, DEF, log
+define floorplan_rules
+{ if [ -f $(2) ]; then python3 scripts/check_floorplan.py $(1) $(2) --routed $(addprefix --lef ,$(macro_lef_$(1))) > $(3) 2>&1; \
+  else echo "$(2) is missing" > $(3); false; fi; \
+  status=$$?; grep "^FAIL" $(3); last=$$(tail -1 $(3)); \
+  if [ $$status -eq 0 ] && [ "$$last" = "0 failed" ]; then echo "floorplan $(1) ($(notdir $(2))): PASS"; \
+  else echo "floorplan $(1) ($(notdir $(2))): FAIL $$last, see $(3)"; false; fi; }
+endef
+
+check-floorplan:
+	@mkdir -p $(CHECKS)/floorplan
+	@failed=0; $(foreach level,$(CHECK_LEVELS),$(call floorplan_rules,$(level),$(BUILD)/$(level)/final/final.def,$(CHECKS)/floorplan/$(level).log) || failed=$$((failed + 1));) \
+	    [ $$failed -eq 0 ]
 
 # SLVT share of every level, synthesized and placed
 check-slvt:

@@ -5,7 +5,7 @@ CI_LEVELS   := lane_slice operand_xbar exec_cluster
 CI_OUT      := $(BUILD)/ci
 CI_FUNCTION ?= lock,design,bench,mutants,coverage
 
-CI_CHECKS := scan-shift reset-x latency slvt outline ir-split flat-timing clock
+CI_CHECKS := scan-shift reset-x latency latency-netlist floorplan slvt outline ir-split flat-timing clock
 
 CI_STEPS := bench-sim $(foreach level,$(CI_LEVELS),function-$(level)) flow \
             $(foreach level,$(CI_LEVELS),flow-check-$(level) floorplan-$(level) early-$(level) equiv-$(level)) \

@@ -180,6 +180,41 @@ measures; a scheduler may rely on the first three.
   l1_rsp_ready is high again at most 26 cycles after the edge that took a response. A collector's read of bank
   b is granted within 100 cycles of its request.
 
+Measured latency
+~~~~~~~~~~~~~~~~
+
+``make check-latency`` measures the operand broadcast between the outer slices and the four-tile MMA above
+on the RTL, and ``make check-latency-netlist`` runs the same testbench on the routed netlists, with the
+partitions' netlists under the top and zero-delay cell models. The netlist figures below come from the
+routed netlists of the layout run whose top is recorded as run 36. Other netlists can be named in
+``LATENCY_NETLISTS``, which defaults to ``build/LEVEL/final/LEVEL.v`` of every level.
+
+The broadcast probe is one MMA_STEP of warp 0 on register 0 with the pattern a_base = 12, a_step = 1,
+b_base = 0, b_step = 1. Lane 0 of u_slice3 then takes all four of its words from bank 0 of u_slice0, and
+lane 0 of u_slice0 takes its A words from bank 0 of u_slice3. A broadcast count starts with the cycle in
+which the source bank is granted (its SRAM enable is high in that cycle) and ends with the edge at which the
+lane's words are loaded into the input register of the destination slice, the head of its MMA queue. Both
+end cycles are counted, so a grant in cycle 12 and a load at edge 16 make 5 cycles. The MMA count runs from
+the edge that takes the first MMA_STEP to the first edge after the last MMA_READ at which
+issue_warp_busy[0] is sampled low. Each measurement starts from reset with no other traffic.
+
+Cycles and edges are numbered from the start of the simulation, and cycle n ends with edge n. The check
+fails when either broadcast count, to the input register or to the first sub-operation, exceeds 6 cycles,
+or when the MMA exceeds its bound of 272 cycles.
+
+=============================== ================================================= ====== =======
+Figure                          Start and end                                     RTL    Netlist
+=============================== ================================================= ====== =======
+Broadcast, u_slice0 bank 0 to   grant in cycle 12, input register loaded at       5      5
+lane 0 of u_slice3              edge 16
+Broadcast, u_slice3 bank 0 to   grant in cycle 12, input register loaded at       5      5
+lane 0 of u_slice0              edge 16
+Broadcast to the first          grant in cycle 12, first sub-operation in         6      6
+sub-operation, both directions  cycle 17
+Four-tile MMA, k = 16           first MMA_STEP taken at edge 55,                  270    270
+                                issue_warp_busy[0] first sampled low at edge 325
+=============================== ================================================= ====== =======
+
 Reset
 -----
 

@@ -17,7 +17,7 @@ selftest-reset-x: $(BAD)/inputs.txt
 	$(call rtl_simulation,reset-x,tests/own/reset_x_tb.sv,reset_x_tb,$(BAD)/reset_x,$(patsubst rtl/%,$(BAD)/rtl_reset/%,$(CHECK_RTL)),RESET)
 
 selftest-latency: $(BAD)/inputs.txt
-	$(call rtl_simulation,latency,tests/own/latency_tb.sv,latency_tb,$(BAD)/latency,$(patsubst rtl/%,$(BAD)/rtl_latency/%,$(CHECK_RTL)),LATENCY)
+	$(call latency_simulation,latency,$(BAD)/latency,$(patsubst rtl/%,$(BAD)/rtl_latency/%,$(CHECK_RTL)))
 
 selftest-floorplan: $(BAD)/inputs.txt
 	@python3 scripts/check_floorplan.py operand_xbar $(BAD)/operand_xbar_pins.def
