@@ -36,3 +36,13 @@ An FMA writes its destination 8 cycles after it reads its sources. A scheduler t
 each FMA's three sources in three different banks and out of the bank that the FMA issued 8 cycles earlier writes
 (see the interface specification, Throughput and latency). Warps whose register windows overlap must be ordered
 through ``issue_warp_busy``. CFG waits until the whole cluster is idle.
+
+Ports kept for verification
+---------------------------
+
+``xb_opd_valid`` runs from the crossbar to each slice, and inside the slice only an assertion reads it: the
+lockstep check that the slice's own operand schedule agrees with the crossbar's. It costs one wire and one
+register per slice. We left it in place because removing it changes the RTL, the netlists and the layouts of
+both partitions, which are signed off as they stand, and the top's closure did not need either partition to be
+rebuilt. If a partition is reworked, the port can go and the assertion can read the crossbar's state through a
+testbench probe instead.
