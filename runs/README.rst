@@ -84,6 +84,16 @@ Run   Level          Stage reached  WNS ps   TNS ps   Hold ps   Overflow  Area u
 34    exec_cluster   clock tree     +2.9     0        -63.0     not run   not read   not read   top_closure
 35    exec_cluster   routed         +7.9     0        +7.0      0 DRC     not read   not read   top_closure
 36    exec_cluster   routed         +7.9     0        +7.0      0 DRC     132,984    255,897    top_closure
+37    lane_slice     routed         +7.4     0        +8.2      0 DRC     not read   not read   top_closure
+38    lane_slice     routed         +2.6     0        +8.2      0 DRC     18,614     not read   top_closure
+39    exec_cluster   global route   -168.8   -3,749   +4.3      14,931    not read   not read   top_closure
+40    exec_cluster   routed         +9.5     0        -21.4     0 DRC     not read   not read   top_closure
+41    exec_cluster   routed         not read not read not read  148 shorts not read  not read   top_closure
+42    exec_cluster   routed         +33.0    0        +13.8     0 DRC     not read   not read   top_closure
+43    exec_cluster   routed         -18.1    not read +12.8     1 DRC     not read   not read   top_closure
+44    exec_cluster   routed         not read not read not read  not read  not read   not read   top_closure
+45    exec_cluster   routed         -25.3    -76.0    +14.1     0 DRC     not read   not read   top_closure
+46    exec_cluster   routed         +33.0    0        +13.8     0 DRC     132,868    not read   top_closure
 ===== ============== ============== ======== ======== ========= ========= ========== ========== =================
 
 Run 1 used the plan's 160 um slice (81 % utilization). Runs 2 onwards use the 215 um slice and the
@@ -121,7 +131,17 @@ Runs 22 to 36 worked on the top's sign-off failures (``top_closure``). Runs 22 a
 return pins a larger hold budget and were stopped at global routing. Runs 23, 24 and 27 to 35 were built
 in a scratch copy on run 14's partitions; 33 and 34 went only through the clock tree. Runs 25 and 36 are
 the flow of the repository, on partitions rebuilt from it whose final DEF and GDS equal run 14's byte for
-byte; run 36 (commit ``fafdaef``) is the one the README quotes. Run 25's and run 36's top had whole
+byte; run 36 (commit ``fafdaef``) was the one the README quoted then. Run 25's and run 36's top had whole
 sign-off runs (``exec_cluster/signoff.txt`` holds run 36's). The hold column of these runs is the worse
 of SS and FF, from the flow's final reports.
+
+Runs 37 to 46 put the L1 ports' buffers into a port band under the slices, replaced the clock stage's
+hold-tuned delay with a balance over both corners, and went after the slews (``top_closure``). Run 37 is
+the slice with the scan enable's tree repaired with the enable free; run 38 adds the slice's L1 return
+hold budget and is the slice of every later top. Runs 39 to 45 were built in scratch copies of the
+repository on run 38's partitions; 41 stopped in the final stage on shorts left by rerouting and 44 was
+stopped there after its repair added 2,219 buffers. Run 46 is the flow of commit ``dfb686a``, built in the
+repository's own build folder, and gave the final DEF of a scratch build of the same files again byte
+for byte; its figures are the flow's final reports, and its whole sign-off runs are in ``exec_cluster/signoff.txt``. The crossbar of
+every run from 37 on is run 14's, whose final DEF the flow rebuilds unchanged.
 

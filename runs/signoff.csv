@@ -12,18 +12,18 @@ lane_slice,bench_masked_fma_stalls_random,44
 lane_slice,bench_mma_cycles,270
 lane_slice,bench_one_tile_mma_cycles,93
 lane_slice,bench_stale_responses,1
-lane_slice,cell_area_um2,13049
+lane_slice,cell_area_um2,12904.1
 lane_slice,core_area_um2,29906.1
 lane_slice,die_area_um2,31395.8
 lane_slice,excepted_endpoints,8
 lane_slice,exceptions,4
-lane_slice,hold_slack_ns,0.012313
+lane_slice,hold_slack_ns,0.005895
 lane_slice,period_ns,0.833
-lane_slice,power_mw,49.6452
-lane_slice,setup_slack_ns,0.002491
+lane_slice,power_mw,49.2608
+lane_slice,setup_slack_ns,0.000131
 lane_slice,synth_cells,68158
 lane_slice,timed_endpoints,59394
-lane_slice,wire_length_um,799788
+lane_slice,wire_length_um,793481
 operand_xbar,cell_area_um2,2095.25
 operand_xbar,core_area_um2,3380.23
 operand_xbar,die_area_um2,3633.47

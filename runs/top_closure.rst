@@ -103,3 +103,120 @@ The 1,536 L1 ports still have no buffer at the top, which sign-off's electrical 
 L1 return hold stays a few ps short. Both need cells between the ports and the slices' pins, which
 the 2 um margin does not hold without the crossing buses' repair buffers spilling into it. The figures
 of run 36, the flow of this record, are in the README.
+
+Port band, clock balance and slews (runs 37 to 46)
+--------------------------------------------------
+
+Run 36 left the top open on 1,536 L1 ports without a buffer, 3 pins over the slew limit, 3 ps of L1
+hold at FF, and, in our own checks, a boundary skew of 59 ps at SS. Runs 37 and 38 are the slice, runs 39
+to 45 the top in scratch copies of the repository on the slice of run 38, and run 46 the top of the
+repository that had the whole sign-off runs below.
+
+Port band
+~~~~~~~~~
+
+The slices stand 2.016 um above the die's south edge, and their 1 um halo had cut the rows there. The
+three rows at 1.08, 1.35 and 1.62 um now run the core's width again, with a tap every 25 um under the
+slices, and form the port band. At 384 ports a slice and 0.27 um a buffer the band needs 104 um of the
+645 um that its rows offer under each slice, so every buffer fits at its port's x or at most four sites
+beside it, and all of them landed in the first row. The repair stage places the buffers by script, fixes
+them and keeps their two nets as they are. The band and the channels' rows up to 4.86 um are an
+exclusive region that only the band's buffers and taps join. The M5 straps that the grid had drawn down
+to the die edge under the slices stood on the L1 ports and made the pin placer move 42 of them off their
+slice pins' x, so the grid now clears every supply shape in the band under a slice, and the band's rails
+are fed from the channels.
+
+The wiring of the band took five tries:
+
+===== =================================================== ============================================
+Run   Band wiring                                         Result
+===== =================================================== ============================================
+39    capacity cut of 90 % on M2, M4 and M6 under the     overflow of 14,931 tracks, nearly all the
+      slices at global route                              band's own short jogs; setup -168.8 ps at
+                                                          global route, stopped there
+40    open                                                519 wire pieces along the band over 5 um,
+                                                          the longest 146 um on M2
+41    M2, M4 and M6 closed but for 0.2 um round each      the openings merged, so the band stayed open;
+      buffer                                              the final stage stopped on 148 shorts
+42    M2 closed row by row but for each buffer            floorplan check passes on M2; 888 pieces on
+                                                          M4 and M6 along the band; setup +39.5 ps at
+                                                          sign-off, 19 slew pins
+43    M2, M4 and M6 closed but for each buffer and pin    200 to 211 nets over 290 ps of slew after
+                                                          eight reroute rounds, setup -18.1 ps
+45    M2 and M4 closed, M6 open                           setup -25.3 ps at sign-off on 11 paths from
+                                                          slice 0 to the crossbar, 15 slew pins
+46    M2 closed row by row (as 42)                        setup +39.5 ps and hold +4.7 ps at sign-off,
+                                                          20 slew pins
+===== =================================================== ============================================
+
+M4 under the slices is the only layer below M6 that crosses a slice, so closing it there takes about 42
+tracks from each slice's crossing buses, and M6 is where they run. We close only M2, the band's own
+layer, which is where the crossing buses' repair buffers had wired them in runs 27 to 31, and the
+floorplan check holds M2. M4 and M6 below the slices stay crossing tracks as they are over the slices.
+The check was seen to fail on run 36 (1,536 ports without their buffer) and on run 40 (519 pieces
+along the band).
+
+Slice budgets
+~~~~~~~~~~~~~
+
+Measured at the top's clock stage, a port buffer (BUFx2, LVT for the inputs and SLVT for the outputs)
+takes 19 to 20 ps at SS with its wire, so the slice's L1 maximum stays at the top's 375 ps plus 20.
+At FF the buffer adds 10 ps, while the slices at the ends of the strip, whose clock wire crosses the next
+slice, are clocked up to 30 ps after the top's registers. The slice's L1 return pins therefore take
+returning data up to 20 ps before the slice's mean clock (a minimum input delay of -20 ps in both modes),
+and the slice was closed again (run 38: +2.6 ps setup and +8.2 ps hold in the flow, whole sign-off PASS).
+Run 37 was the slice with only the scan enable change below and was not signed off.
+
+Clock balance
+~~~~~~~~~~~~~
+
+The four delay buffers ahead of the top's registers are gone. We measured where the slices' lateness came
+from on run 36:
+
+=============================================== ================ ================
+Part of the slices' lateness (ps)               SS               FF
+=============================================== ================ ================
+Tree builder short of its own target            +78 to +88       +75 to +107
+View's longest clock path against its middle    -29              -22
+View's middle against the slice timed flat      -9 to -10        -8 to -9
+Top's routed wire and slew against estimate     +1 to +10        -3 to +5
+Total                                           +48 to +58       +50 to +73
+=============================================== ================ ================
+
+The tree builder aims a partition's clock pin at the SS view's longest clock tree path and moves in steps
+of about 120 ps, and with a 30 ps skew limit it stopped one step short. The lateness came out alike at both
+corners only because the slices' own trees and the top's buffers shrink by about the same amount from SS
+to FF. The end slices differ: their pin hangs on a 230 um wire across the next slice whose 47 ps do not
+shrink at FF, so they are 20 ps later there than the middle slices.
+
+The clock stage now takes each partition's registers at its pin plus the middle of its view's clock paths
+at that corner, and puts BUFx4 delay buffers ahead of the top's register branch or ahead of a slice's
+clock pin, one at a time, for as long as the widest spread of the mean arrivals (top, crossbar and each
+slice, over SS and FF) shrinks. Run 46 took one buffer, ahead of u_slice1, for an estimated spread of
+24.7 ps. Twice the width on the end slices' clock wire (run 40) looked like a cure in the estimate, but
+the router drew the wire at the layers' least width (every piece TAPER), the end slices came out 50 ps
+late at FF and the L1 hold missed by 21.4 ps, so it was dropped.
+
+Slews
+~~~~~
+
+Sign-off's timer and ours agree to 0.1 ps on the same parasitics. The three pins of run 36 fall into two
+classes:
+
+============================= ========== ========== ===================================================
+Pin (run 36)                  Sign-off   Flow       Cause
+============================= ========== ========== ===================================================
+rebuffer241/A, rebuffer243/A  376, 372   209, 201   sign-off's extraction keeps a straight run of 220 um
+                                                    as one resistor with all of its coupling (52 of 59 fF)
+                                                    at the far end; ours spreads it along the run
+load_slew7847/A               394        221        a net of the scan enable's tree, which case analysis
+                                                    holds constant: our timer gives its driver no slew
+============================= ========== ========== ===================================================
+
+The scan enable's tree is now repaired, and slews are judged in the final stage's reroute, with the enable
+free. Run 44 also gave M6 and M7 a reserve of 0.1 in place of 0.25 and ran a slew repair on the routed
+wires: the nets over 290 ps fell from 415 only to 33, and the repair added 2,219 buffers, so both were
+dropped. For the first class we tried twice the width and spacing on every net with a straight run of 150 um
+or more (runs 40 and 41): the router kept the least width and wound the nets round their neighbours,
+which raised the nets over 290 ps from about 185 to 498 and 712, so it was dropped. That class is not
+repaired by the flow; see the open items below.
