@@ -39,14 +39,16 @@ foreach place [dict get $macro_places lane_slice] {
 # for each L1 port at the port's x. The band and the bottom of the channels beside it are an exclusive
 # region, so that no other cell is placed there. Below the slices M2 is closed but for 0.1 um round
 # each buffer, since without that the router ran buses between the channels along the band on it for
-# up to 146 um, and capacity cuts there overflowed the band's own short jogs. The band's rails under a
-# slice are fed from the channels on either side, since M5 straps there would stand on the L1 ports.
+# up to 146 um, and capacity cuts there overflowed the band's own short jogs. Under a slice only the M5
+# straps that keep 0.08 um from every L1 port stay, and they feed the band's rails from an M6 pair that
+# runs along the band. With the rails fed from the channels alone, the band dropped 10.6 %.
 set port_band_rows  {1.08 1.35 1.62}
 set port_band_top   4.86
 set port_band_ports {l1_req_addr* l1_req_data* l1_rsp_data*}
 set port_band_cells {input BUFx2_ASAP7_75t_L output BUFx2_ASAP7_75t_SL}
 set port_band_window 0.1
 set port_band_wiring_top 2.016
+set strap_pin_clearance 0.08
 set strap_free_boxes {}
 foreach place [dict get $macro_places lane_slice] {
     set x [lindex $place 0]
@@ -78,6 +80,7 @@ set pin_groups {
 set grid_pin_layers {M7}
 set grid_straps {
     {M5 0.12 0.072 5.4 1.5}
+    {M6 0.288 0.096 150 0.12}
     {M6 0.288 0.096 10.8 2.0}
     {M6 0.288 0.096 72.558 1.224}
     {M7 0.544 0.096 10.8 2.0}

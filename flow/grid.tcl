@@ -43,18 +43,59 @@ foreach {master straps connections} $macro_grids {
 
 pdngen
 
-# Supply shapes cleared from strap_free_boxes, {x1 y1 x2 y2} each: every strap, via, pad and pin inside
+# Supply shapes cleared from strap_free_boxes, {x1 y1 x2 y2} each: every M5 strap inside that comes
+# within strap_pin_clearance of a signal pin on the die's south edge, with its vias and pads, and every
+# supply pin inside
 if {[info exists strap_free_boxes]} {
     set block [ord::get_db_block]
     set boxes [lmap box $strap_free_boxes { lmap value $box { ord::microns_to_dbu $value } }]
+    set clearance [ord::microns_to_dbu $strap_pin_clearance]
+    set south {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        foreach bpin [$bterm getBPins] {
+            set box [$bpin getBBox]
+            if {[$box yMin] == [[$block getDieArea] yMin]} {
+                lappend south [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
+            }
+        }
+    }
+    proc near_south_pin {shape pins} {
+        foreach pin $pins {
+            if {[$shape xMin] < [lindex $pin 1] && [$shape xMax] > [lindex $pin 0]} { return 1 }
+        }
+        return 0
+    }
+    proc inside_box {shape boxes} {
+        foreach box $boxes {
+            lassign $box x1 y1 x2 y2
+            if {[$shape xMin] >= $x1 && [$shape xMax] <= $x2 && [$shape yMin] >= $y1 && [$shape yMax] <= $y2} { return 1 }
+        }
+        return 0
+    }
+
+    # A strap near a pin goes with every via and pad over it.
+    set columns {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach shape [$swire getWires] {
+                if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M5" && [inside_box $shape $boxes] &&
+                    [near_south_pin $shape $south]} {
+                    lappend columns [list [$shape xMin] [$shape xMax]]
+                }
+            }
+        }
+    }
     set removed 0
     foreach net [$block getNets] {
         if {[$net getSigType] ni {POWER GROUND}} continue
         foreach swire [$net getSWires] {
             foreach shape [$swire getWires] {
-                foreach box $boxes {
-                    lassign $box x1 y1 x2 y2
-                    if {[$shape xMin] >= $x1 && [$shape xMax] <= $x2 && [$shape yMin] >= $y1 && [$shape yMax] <= $y2} {
+                if {![inside_box $shape $boxes]} continue
+                set centre [expr {([$shape xMin] + [$shape xMax]) / 2}]
+                foreach column $columns {
+                    if {$centre >= [lindex $column 0] && $centre <= [lindex $column 1]} {
                         odb::dbSBox_destroy $shape
                         incr removed
                         break
