@@ -19,7 +19,7 @@ def bit_of(name):
 
 class Level:
     def __init__(self, path, partitions):
-        _, self.components, self.pins, self.nets, _ = read_def(path)
+        _, self.components, self.pins, self.nets, _, _ = read_def(path)
         self.partitions = partitions
         self.net_of_pin = {}
         for net, connections in self.nets.items():
