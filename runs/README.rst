@@ -94,6 +94,7 @@ Run   Level          Stage reached  WNS ps   TNS ps   Hold ps   Overflow  Area u
 44    exec_cluster   routed         not read not read not read  not read  not read   not read   top_closure
 45    exec_cluster   routed         -25.3    -76.0    +14.1     0 DRC     not read   not read   top_closure
 46    exec_cluster   routed         +33.0    0        +13.8     0 DRC     132,868    not read   top_closure
+47    exec_cluster   routed         +16.7    0        +11.5     0 DRC     132,783    not read   top_closure
 ===== ============== ============== ======== ======== ========= ========= ========== ========== =================
 
 Run 1 used the plan's 160 um slice (81 % utilization). Runs 2 onwards use the 215 um slice and the
@@ -142,6 +143,11 @@ hold budget and is the slice of every later top. Runs 39 to 45 were built in scr
 repository on run 38's partitions; 41 stopped in the final stage on shorts left by rerouting and 44 was
 stopped there after its repair added 2,219 buffers. Run 46 is the flow of commit ``dfb686a``, built in the
 repository's own build folder, and gave the final DEF of a scratch build of the same files again byte
-for byte; its figures are the flow's final reports, and its whole sign-off runs are in ``exec_cluster/signoff.txt``. The crossbar of
+for byte; its figures are the flow's final reports, and its whole sign-off run failed the static drop
+(``top_closure``). The crossbar of
 every run from 37 on is run 14's, whose final DEF the flow rebuilds unchanged.
+Run 47 (commit ``bc36c99``) feeds the band's rails from an M6 pair and the M5 straps that clear the L1
+ports, after run 46's whole run failed the static drop under the outer slices; it is the top that the
+README quotes, built in the repository's build folder and equal byte for byte to a scratch build of the
+same files.
 

@@ -220,3 +220,37 @@ dropped. For the first class we tried twice the width and spacing on every net w
 or more (runs 40 and 41): the router kept the least width and wound the nets round their neighbours,
 which raised the nets over 290 ps from about 185 to 498 and 712, so it was dropped. That class is not
 repaired by the flow; see the open items below.
+
+Supply of the port band
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 46's whole sign-off run passed setup (+39.5 ps) and hold (+4.7 ps) but failed the static drop: 10.6 %
+on VDD and 11.2 % on VSS at output7397, a band buffer 5 um from the die's west edge. Under slice 0 and
+slice 3 the band's rails were fed from one channel only, over 212 um of M1 and M2 rail. Run 47 keeps the
+M5 straps under the slices that stay 0.08 um clear of every L1 port (about four in ten) and runs an M6
+pair along the band, 0.12 um above the core's edge, which the M7 straps feed and which feeds those M5
+straps. Whole drop at the top then 0.81 % on VDD and 0.57 % on VSS; the band's own signals still route,
+and run 47 came out with setup +23.8 ps, hold +12.5 ps and 9 slew pins at sign-off.
+
+====================================== ============ ============ ============
+Figure (sign-off)                      Run 36       Run 46       Run 47
+====================================== ============ ============ ============
+L1 ports without a buffer              1,536        0            0
+Setup at SS (ps)                       +16.2        +39.5        +23.8
+Hold at FF (ps)                        -3.0         +4.7         +12.5
+Pins over the slew limit at SS         3            20           9
+Static drop VDD / VSS (%)              0.74 / 0.57  10.6 / 11.2  0.81 / 0.57
+Boundary skew, own check (ps)          59.1 (SS)    31.2 (FF)    see ``clock.txt``
+====================================== ============ ============ ============
+
+What stays open
+~~~~~~~~~~~~~~~
+
+The 9 slew pins of run 47 are in ``signoff/pending`` by class. Two nets of about 265 um are driven by a
+BUFx2 (rebuffer324, rebuffer291) that the routed repair left behind; the final stage judges their slew
+correctly with the scan enable free, but its only remedy is a reroute, which cannot mend a weak driver.
+Four wires of 280 to 370 um run from the channels to the centre column where the crossing buses crowd M6
+near the die's south edge, and eight reroute rounds leave them longer than straight. One straight run
+across a slice (rebuffer1639/A, 219 um) reads 204 ps in our extraction and 343 ps in sign-off's. A sizing
+step in the reroute loop for the first class, and a lumped reading of long straight runs for the third,
+are the next changes; neither was tried.
