@@ -6,7 +6,7 @@ These notes are for the chip team that places the cluster between the warp sched
 Placement and pins
 ------------------
 
-The block is a 773 x 150 um rectangle. The issue pins (``issue_*``), ``clk``, ``rst_n`` and the scan pins are
+The block is a 966.696 x 150 um rectangle. The issue pins (``issue_*``), ``clk``, ``rst_n`` and the scan pins are
 on the north edge at the centre. Each slice's 128-bit share of ``l1_req_addr``, ``l1_req_data`` and
 ``l1_rsp_data`` is on the south edge directly below that slice, and the remaining ``l1_*`` pins are on the south
 edge at the centre. Supply pins are on M7. Signals route inside the block up to M7.
@@ -24,10 +24,10 @@ Timing at the ports
 
 The issue ports are timed with 330 ps outside the block, the L1 ports with 375 ps, both against the mean clock
 arrival at the port registers. ``issue_ready``, ``issue_warp_busy`` and ``l1_rsp_ready`` come from registers.
-The L1 request fields come straight from the slices' output registers, 2 um from the pins. The L1 data and
-address ports have no buffer at the top, and reach the slices' own port buffers over those 2 um. Until that is
-closed, the L1 return inputs need 14 ps of hold outside the block at the fast corner (flat timing of both
-levels on the top of run 36, ``runs/flat_timing.txt``).
+Every L1 data and address port passes through one buffer in the port band, a strip of three rows along
+the south edge under the slices, placed at the port's own x. The inputs get an LVT BUFx2 and the outputs
+an SLVT one, 20 ps at SS with their wire and 10 ps at FF, so the slices' own L1 pins are budgeted at the
+top's 375 ps plus 20. The remaining L1 fields leave from registers at the top.
 
 Scheduler
 ---------
