@@ -240,7 +240,7 @@ Setup at SS (ps)                       +16.2        +39.5        +23.8
 Hold at FF (ps)                        -3.0         +4.7         +12.5
 Pins over the slew limit at SS         3            20           9
 Static drop VDD / VSS (%)              0.74 / 0.57  10.6 / 11.2  0.81 / 0.57
-Boundary skew, own check (ps)          59.1 (SS)    31.2 (FF)    see ``clock.txt``
+Boundary skew, own check (ps)          59.1 (SS)    31.2 (FF)    26.2 (SS)
 ====================================== ============ ============ ============
 
 What stays open
