@@ -1,6 +1,6 @@
 # Whole sign-off of every level, and the hand-off set
 
-.PHONY: signoff signoff-paths views
+.PHONY: signoff signoff-paths views doc-integration
 
 # Sign-off
 # SIGNOFF_ARGS goes to every run (--record, --release), SIGNOFF_JOBS is the cores each run may use.
@@ -122,3 +122,13 @@ $(HANDOFF)/README.txt: $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
 views: $(HANDOFF)/README.txt
 	@cat $<
 	@ls -l $(addprefix $(HANDOFF)/,$(LEVELS))
+
+# Tables of the integration notes
+# They read the whole sign-off runs under $(SIGNOFF_RESULTS), the partitions' abstracts and the scan shift
+# check, and INTEGRATION_RUNS names those runs in the tables, for example "top run 47, slice run 38,
+# crossbar run 14, commit bc36c99".
+INTEGRATION_RUNS ?=
+
+doc-integration:
+	python3 scripts/integration_figures.py --label "$(INTEGRATION_RUNS)" --build $(BUILD) \
+	    --signoff $(SIGNOFF_RESULTS) --checks $(CHECKS) --ir-limit $(IR_LIMIT_PCT) -o doc/integration_figures.rst
