@@ -129,6 +129,10 @@ set clock_delay_buffer BUFx4_ASAP7_75t_L
 set setup_margin 10
 set hold_margin  15
 
+# Extra hold margin of scan_en's paths in shift mode, which the final stage repairs on the routed
+# wires, in ps. Flat timing on sign-off's extraction read them 4 ps worse than our own.
+set scan_enable_hold_margin 10
+
 # Hold repair on the routed wires. It only mends what routing moved, so it asks for less.
 set routed_hold_margin 8
 
