@@ -30,7 +30,7 @@ OUTLINE_WIDTH_UM  ?= 966.696
 CHECK_NAMES := scan-shift reset-x latency latency-netlist floorplan slvt outline ir-split flat-timing clock
 
 .PHONY: checks $(addprefix check-,$(CHECK_NAMES)) $(addprefix check-scan-shift-,$(CHECK_LEVELS)) \
-        check-flat-timing-trial check-clock-trial check-latency-netlist
+        check-flat-timing-trial check-clock-trial check-latency-netlist doc-port-budgets
 
 checks:
 	@failed=0; for check in $(CHECK_NAMES); do \
@@ -154,7 +154,14 @@ check-ir-split:
 # Flat timing and clock arrival across both levels, from the sign-off runs' netlists and parasitics.
 # The trials time the placed netlists without parasitics, to try the scripts before any routing.
 check-flat-timing:
-	@python3 scripts/flat_timing.py --signoff $(SIGNOFF_RESULTS) --out $(CHECKS)/flat/final
+	@python3 scripts/flat_timing.py --signoff $(SIGNOFF_RESULTS) --out $(CHECKS)/flat/final --ports
+
+# Port budget table of the partitions in the integration notes, from their constraints and the worst slack
+# through each copy's ports that check-flat-timing writes. PORT_BUDGETS_LABEL names the runs and commit
+# that the flat timing read.
+doc-port-budgets:
+	@python3 scripts/port_budgets.py --flat $(CHECKS)/flat/final --constraints constraints \
+	    --label "$(PORT_BUDGETS_LABEL)" -o doc/port_budgets.rst
 
 check-clock:
 	@python3 scripts/flat_timing.py --signoff $(SIGNOFF_RESULTS) --out $(CHECKS)/clock/final --clocks

@@ -135,6 +135,15 @@ outputs an SLVT one, 20 ps at SS with their wire and 10 ps at FF, so the slices'
 the top's 375 ps plus 20. The remaining L1 fields leave from registers at the top. In scan shift every port
 has 2,000 ps outside the block in a period of 10 ns.
 
+Port budgets of the partitions
+------------------------------
+
+The lane slice and the crossbar are each closed on their own constraints, which give every port a share of
+the period. One slice abstract serves all four positions, so its budget must hold next to the centre and at
+the ends of the strip alike.
+
+.. include:: port_budgets.rst
+
 Scheduler
 ---------
 

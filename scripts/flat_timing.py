@@ -55,20 +55,26 @@ def newer(target, sources):
 def run_session(arguments, mode, corner, netlists, spefs):
     folder = os.path.join(arguments.out, "%s_%s" % (mode, corner))
     os.makedirs(folder, exist_ok=True)
-    result = os.path.join(folder, "boundary.txt" if arguments.clocks else "slack.txt")
+    results = [os.path.join(folder, "boundary.txt" if arguments.clocks else "slack.txt")]
+    if arguments.ports:
+        results.append(os.path.join(folder, "ports.txt"))
     sdc = os.path.join(arguments.constraints, "exec_cluster.%s.sdc" % mode)
     sources = netlists + [spef for _, spef in spefs] + [arguments.script, sdc]
-    if newer(result, sources):
+    if all(newer(result, sources) for result in results):
         return folder, 0
     environment = dict(os.environ, FLAT_CORNER=corner, FLAT_MODE=mode, FLAT_OUT=folder, FLAT_SDC=sdc,
                        FLAT_NETLISTS=" ".join(netlists),
                        FLAT_SPEFS=" ".join("%s %s" % pair for pair in spefs),
                        FLAT_PROPAGATED="0" if arguments.trial and not arguments.clocks else "1",
-                       FLAT_CLOCKS="1" if arguments.clocks else "0")
+                       FLAT_CLOCKS="1" if arguments.clocks else "0",
+                       FLAT_PORTS="1" if arguments.ports else "0")
+    for result in results:
+        if os.path.exists(result):
+            os.remove(result)
     with open(os.path.join(folder, "sta.log"), "w") as log:
         status = subprocess.call(["sta", "-exit", "-no_splash", "-threads", "1", arguments.script],
                                  env=environment, stdout=log, stderr=subprocess.STDOUT)
-    if status == 0 and not os.path.exists(result):
+    if status == 0 and not all(os.path.exists(result) for result in results):
         status = 1
     return folder, status
 
@@ -151,6 +157,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--trial", action="store_true", help="placed netlists without parasitics")
     parser.add_argument("--clocks", action="store_true", help="clock arrival rather than slack")
+    parser.add_argument("--ports", action="store_true",
+                        help="also the worst slack through each partition copy's port groups (ports.txt)")
     parser.add_argument("--level", action="append", default=[], metavar="LEVEL=DIR",
                         help="a level's sign-off results elsewhere than under --signoff")
     parser.add_argument("--netlist", action="append", default=[], metavar="LEVEL=FILE",

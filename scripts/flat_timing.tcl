@@ -53,6 +53,38 @@ puts $result "setup [sta::format_time [sta::worst_slack_cmd max] 2]"
 puts $result "hold [sta::format_time [sta::worst_slack_cmd min] 2]"
 close $result
 
+# Worst slack through each partition copy's ports, by group and direction, for the port budget table.
+# The clock pin carries no data path and is left out.
+if {$::env(FLAT_PORTS)} {
+    set result [open $out/ports.txt w]
+    foreach instance {u_slice0 u_slice1 u_slice2 u_slice3 u_xbar} {
+        set groups {}
+        foreach pin [get_pins -of_objects [get_cells $instance] -filter "direction != inout"] {
+            set port [$pin port_name]
+            if {$port eq "clk"} continue
+            if {![regexp {^(ctl_|xb_row_|xb_opd_|l1_|scan_|row|opd)} $port -> group]} { set group other }
+            set direction [expr {[get_property $pin direction] eq "input" ? "in" : "out"}]
+            dict lappend groups "$group $direction" $pin
+        }
+        dict for {key pins} $groups {
+            foreach {side check} {max setup min hold} {
+                set ends [find_timing_paths -through $pins -path_delay $side -group_path_count 1000000 \
+                              -endpoint_path_count 1]
+                if {![llength $ends]} {
+                    puts $result "$instance $key $check none 0 - -"
+                    continue
+                }
+                set worst [lindex $ends 0]
+                foreach end $ends { if {[$end slack] < [$worst slack]} { set worst $end } }
+                set start [get_full_name [[[$worst path] start_path] pin]]
+                puts $result "$instance $key $check [sta::format_time [$worst slack] 2] [llength $ends] $start\
+                    [get_full_name [$worst pin]]"
+            }
+        }
+    }
+    close $result
+}
+
 # Clock arrival, once the flow has built the trees
 if {$::env(FLAT_CLOCKS)} {
     # Insertion delay of the rising edge at every flip-flop, early and late, by the level it stands in

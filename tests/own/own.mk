@@ -47,7 +47,16 @@ selftest-clock: $(BAD)/flat/inputs.txt
 	@python3 scripts/flat_timing.py --signoff $(SIGNOFF_RESULTS) --netlist exec_cluster=$(BAD)/flat/exec_cluster.v \
 	    --out $(BAD)/flat/clock --clocks
 
-SELFTESTS := scan-shift reset-x latency floorplan slvt outline ir-split flat-timing clock
+# Port budget table on the flat timing's ports.txt with the last field of one line cut off
+selftest-port-budgets:
+	@rm -rf $(BAD)/ports
+	@for session in func_SS func_FF shift_SS shift_FF; do \
+	    mkdir -p $(BAD)/ports/$$session && cp $(CHECKS)/flat/final/$$session/ports.txt $(BAD)/ports/$$session/; \
+	done
+	@sed -i '1s/ [^ ]*$$//' $(BAD)/ports/func_SS/ports.txt
+	@python3 scripts/port_budgets.py --flat $(BAD)/ports --label "bad input" -o $(BAD)/ports/port_budgets.rst
+
+SELFTESTS := scan-shift reset-x latency floorplan slvt outline ir-split flat-timing clock port-budgets
 
 .PHONY: checks-selftest $(addprefix selftest-,$(SELFTESTS))
 checks-selftest:
