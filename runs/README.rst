@@ -95,6 +95,13 @@ Run   Level          Stage reached  WNS ps   TNS ps   Hold ps   Overflow  Area u
 45    exec_cluster   routed         -25.3    -76.0    +14.1     0 DRC     not read   not read   top_closure
 46    exec_cluster   routed         +33.0    0        +13.8     0 DRC     132,868    not read   top_closure
 47    exec_cluster   routed         +16.7    0        +11.5     0 DRC     132,783    not read   top_closure
+48    exec_cluster   global route   -1,004.9 not read not read  11,915    not read   not read   top_slew_repair
+49    exec_cluster   global route   -253.2   not read -186.5    2,574     not read   not read   top_slew_repair
+50    exec_cluster   global route   -395.9   not read not read  1,849     not read   not read   top_slew_repair
+51    exec_cluster   final, stopped -81.8    not read not read  not read  not read   not read   top_slew_repair
+52    exec_cluster   routed         -19.2    not read +11.5     0 DRC     not read   not read   top_slew_repair
+53    exec_cluster   routed         +16.7    0        +10.9     0 DRC     not read   not read   top_slew_repair
+54    exec_cluster   routed         +16.7    0        +11.7     0 DRC     not read   not read   top_slew_repair
 ===== ============== ============== ======== ======== ========= ========= ========== ========== =================
 
 Run 1 used the plan's 160 um slice (81 % utilization). Runs 2 onwards use the 215 um slice and the
@@ -150,4 +157,9 @@ Run 47 (commit ``bc36c99``) feeds the band's rails from an M6 pair and the M5 st
 ports, after run 46's whole run failed the static drop under the outer slices; it is the top that the
 README quotes, built in the repository's build folder and equal byte for byte to a scratch build of the
 same files.
+
+Runs 48 to 54 worked on the top's slews and the scan enable's hold in scratch copies of the repository, on
+run 38's slice and run 14's crossbar (``top_slew_repair``). Runs 48 to 50 closed M6 tracks over the inner
+slices and were stopped at global routing, where their WNS column is read and the overflow column holds
+the tracks over capacity; run 51 was stopped in the final stage. Their figures are the flow's own reports.
 
