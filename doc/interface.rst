@@ -186,7 +186,8 @@ Measured latency
 ``make check-latency`` measures the operand broadcast between the outer slices and the four-tile MMA above
 on the RTL, and ``make check-latency-netlist`` runs the same testbench on the routed netlists, with the
 partitions' netlists under the top and zero-delay cell models. The netlist figures below come from the
-routed netlists of the layout run whose top is recorded as run 36. Other netlists can be named in
+routed netlists of release 1.0 (the slice of run 38, the crossbar of run 14 and the top of run 55, built by
+``make signoff`` from a fresh clone of commit ``2ef5f0d``). Other netlists can be named in
 ``LATENCY_NETLISTS``, which defaults to ``build/LEVEL/final/LEVEL.v`` of every level.
 
 The broadcast probe is one MMA_STEP of warp 0 on register 0 with the pattern a_base = 12, a_step = 1,
