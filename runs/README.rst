@@ -102,6 +102,7 @@ Run   Level          Stage reached  WNS ps   TNS ps   Hold ps   Overflow  Area u
 52    exec_cluster   routed         -19.2    not read +11.5     0 DRC     not read   not read   top_slew_repair
 53    exec_cluster   routed         +16.7    0        +10.9     0 DRC     not read   not read   top_slew_repair
 54    exec_cluster   routed         +16.7    0        +11.7     0 DRC     not read   not read   top_slew_repair
+55    exec_cluster   routed         +23.9    0        +11.8     0 DRC     132,661    not read   top_slew_repair
 ===== ============== ============== ======== ======== ========= ========= ========== ========== =================
 
 Run 1 used the plan's 160 um slice (81 % utilization). Runs 2 onwards use the 215 um slice and the
@@ -162,4 +163,9 @@ Runs 48 to 54 worked on the top's slews and the scan enable's hold in scratch co
 run 38's slice and run 14's crossbar (``top_slew_repair``). Runs 48 to 50 closed M6 tracks over the inner
 slices and were stopped at global routing, where their WNS column is read and the overflow column holds
 the tracks over capacity; run 51 was stopped in the final stage. Their figures are the flow's own reports.
+
+Run 55 is release 1.0: the flow of commit ``2ef5f0d``, built by ``make signoff`` from a fresh clone with an
+empty build folder. Its slice and crossbar equal runs 38 and 14 byte for byte and its top equals run 53. Its
+figures are those of the whole sign-off runs (``make_signoff.txt``, ``exec_cluster/signoff.txt``), and its
+area is the cells' and macros' area from the top's sign-off report.
 
