@@ -88,7 +88,7 @@ Run   Level          Stage reached  WNS ps   TNS ps   Hold ps   Overflow  Area u
 38    lane_slice     routed         +2.6     0        +8.2      0 DRC     18,614     not read   top_closure
 39    exec_cluster   global route   -168.8   -3,749   +4.3      14,931    not read   not read   top_closure
 40    exec_cluster   routed         +9.5     0        -21.4     0 DRC     not read   not read   top_closure
-41    exec_cluster   routed         not read not read not read  148 shorts not read  not read   top_closure
+41    exec_cluster   routed         not read not read not read  148 DRC   not read   not read   top_closure
 42    exec_cluster   routed         +33.0    0        +13.8     0 DRC     not read   not read   top_closure
 43    exec_cluster   routed         -18.1    not read +12.8     1 DRC     not read   not read   top_closure
 44    exec_cluster   routed         not read not read not read  not read  not read   not read   top_closure
