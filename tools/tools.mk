@@ -25,8 +25,14 @@ define run_layout
 LEVEL=$(1) STAGE=$(2) STAGE_IN=$(3) STAGE_OUT=$(4) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(5) $(PNR) flow/$(2).tcl > $(4)/$(2)$(if $(6),.$(6)).log 2>&1
 endef
 
+# The router's own commands of the final stage, which flow/final.tcl reaches through this file
+FINAL_HOOKS := tools/final.tcl
+
 # Pictures
 VIEWER := QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads 2
+
+# The final stage's slew judge (flow/slew_judge.tcl), which reads the layout as sign-off does
+SLEW_JUDGE := openroad -exit -no_splash -threads 1
 
 # Detailed routing, on a fixed set of cores, so that its result does not depend on the machine's load
 ROUTE_THREADS := 8
