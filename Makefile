@@ -58,10 +58,10 @@ after_tree      := CORNERS="SS FF"
 stage_env_clock  := $(after_tree) MODES="func shift"
 stage_env_global := $(after_tree) MODES="func shift"
 stage_env_route  := $(after_tree) MODES="func shift"
-stage_env_final  := $(after_tree) MODES="func shift"
+stage_env_final  := $(after_tree) MODES="func shift" FINAL_HOOKS=$(FINAL_HOOKS) SLEW_JUDGE="$(SLEW_JUDGE)"
 stage_files_clock  := flow/report.tcl
 stage_files_global := flow/report.tcl
-stage_files_final  := flow/report.tcl
+stage_files_final  := flow/report.tcl flow/slew_judge.tcl scripts/ndr_held.py $(FINAL_HOOKS)
 
 previous_grid   := floorplan
 previous_scan   := grid

@@ -139,6 +139,24 @@ set routed_hold_margin 8
 # Routing
 set layer_adjustments [list M2-$max_layer 0.25]
 
-# After repair, nets with a load pin over 290 ps of slew at the slow corner are routed again,
-# 30 ps under the limit
+# After repair, nets with a load pin at or over 290 ps of slew at any corner, as the final stage's judge
+# reads the DEF, are mended, 30 ps under the limit
 set slew_reroute_ps 290
+
+# Slew repair of the final stage: the slews are judged at these corners; the spacing rule of crossings
+# is called so, has this spacing on M6 and M7, goes to so many nets a round and in all, and is given
+# once no more than slew_spaced_from nets are flagged; flagged
+# drivers grow to this drive; the judge reports pins from slew_report_ps on
+set slew_judge_corners {SS TT FF}
+set slew_spaced_rule     crossing_spaced
+set slew_spaced_spacing  *2
+set slew_spaced_per_round 8
+set slew_spaced_most     32
+set slew_spaced_from     40
+set slew_driver_drive  16
+set slew_repair_rounds 10
+set slew_after_hold_rounds 4
+# A judged round is scored by the slew over the limit, weighed this many times, and over slew_reroute_ps
+set slew_limit_ps     320
+set slew_limit_weight 20
+set slew_report_ps     250

@@ -14,93 +14,286 @@ read_constraints
 repair_routed $routed_hold_margin $extraction
 
 # Repair of slow long wires
-# Wires from the channels to the crossbar cross a whole slice, where no buffer can stand. Nets with a
-# load pin over slew_reroute_ps at the slow corner are mended in up to eight rounds.
-# - Each such net is routed again on its own, with the rest of the wiring in place, which straightens a
-#   wire that wound round its neighbours. Nets of crossing length keep to M6 and up, since along the
-#   south edge the router drew them in short pieces of M4 and M5 with a jog to M7 every 10 um or so.
-# - A driving buffer under twelve times the least drive grows to that, since a BUFx2 read 600 ps at the
-#   end of 264 um.
-# - A driving buffer that the repair put where an earlier route went round (one stood 121 um north of
-#   both its input and its load) moves back between them.
+# Wires from the channels to the crossbar cross a whole slice, where no buffer can stand. The router's
+# own extraction reads a straight crossing between two neighbours as a distributed line, while sign-off
+# extracts the written DEF and keeps such a run as one resistor with all its coupling at the far end,
+# which reads up to 1.8 times the slew. Each round is therefore judged on the DEF as sign-off reads it
+# (flow/slew_judge.tcl: the kit's rules, the platform's cut resistances, every corner and mode, scan_en
+# free), and every net with a load pin at or over slew_reroute_ps is mended:
+# - A driving buffer under slew_driver_drive times the least drive grows to it, since a BUFx10 has a
+#   real share of the delay into 50 fF.
+# - A driving buffer that an earlier repair put where an earlier route went round (one stood 121 um
+#   north of both its input and its load) moves back between them.
+# - A net of crossing length keeps to M6 and up and is routed again, which straightens a wire that
+#   wound round its neighbours; any other flagged net is routed again as it likes.
+# - A net of crossing length that is still flagged after a round that mended it, with a driver that is
+#   large enough and in place, gets the spacing rule: twice the least spacing on M6 and M7, so that the
+#   next wire on either side stands a track further off, keeps to M6 and up, and is routed ahead of the
+#   others. Nine tenths of a crossing's capacitance is coupling to its neighbours on M6, and a crossing
+#   of a slice has no room for less resistance: twice the least width is not in M6's width table (the
+#   router keeps such a rule at the least width), and its next width, 0.16 um, left routing violations
+#   (rect only, right way on grid) in 13 of the 14 rounds that tried it (runs 57 and 58), and no
+#   round of run 58 that tried it could be kept. Each spaced net takes
+#   three M6 tracks, and the crossings fill four fifths of M6 over the slices' pin rows, so the rule goes
+#   to slew_spaced_per_round nets a round and slew_spaced_most in all.
+# Rounds mend and space in turn, and every round is a trial that is kept only if the router leaves no
+# violation and the judge scores the layout lower, since rerouting tens of crossings in full rows pushes
+# others aside: a first version that kept every round (run 56) ended with a worst slew of 469.5 ps,
+# against 328.5 ps before.
 proc pin_y_span {pins} {
     set ys [lmap iterm $pins { lindex [$iterm getAvgXY] 2 }]
     list [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]
 }
 
-if {[info exists slew_reroute_ps]} {
-    # Sign-off times slews through the scan enable's tree, which case analysis holds constant here, so
-    # the enable is free while slews are judged and repaired.
-    foreach mode $modes {
-        set_mode $mode
-        unset_case_analysis [get_ports scan_en]
+# Slews of a DEF as sign-off reads them, into DIR. Returns a dict of each net with a load pin at or
+# over slew_reroute_ps: its worst slew, pin, corner and mode.
+proc judge_def {def dir} {
+    file mkdir $dir
+    set common [list LEVEL=$::level JUDGE_OUT=$dir JUDGE_REPORT_PS=$::slew_report_ps]
+    exec env {*}$common JUDGE_STEP=extract JUDGE_DEF=$def {*}$::env(SLEW_JUDGE) flow/slew_judge.tcl \
+        > $dir/extract.log 2>@1
+    set script ""
+    foreach corner $::slew_judge_corners {
+        foreach mode $::modes {
+            append script "env $common JUDGE_STEP=time CORNER=$corner MODE=$mode $::env(SLEW_JUDGE)\
+                flow/slew_judge.tcl > $dir/time.$corner.$mode.log 2>&1 & "
+        }
     }
-    set_mode func
+    exec sh -c "${script}wait"
+    set flagged [dict create]
+    foreach corner $::slew_judge_corners {
+        foreach mode $::modes {
+            set log [open $dir/time.$corner.$mode.log]
+            set text [read $log]
+            close $log
+            if {![regexp {JUDGE \S+ \S+: \d+ load pins} $text]} {
+                error "the slew judge of $corner $mode did not finish; see $dir/time.$corner.$mode.log"
+            }
+            set file [open $dir/slews.$corner.$mode.txt]
+            foreach line [split [string trim [read $file]] \n] {
+                if {$line eq ""} continue
+                lassign $line pin net slew
+                if {$slew < $::slew_reroute_ps} continue
+                if {![dict exists $flagged $net] || [lindex [dict get $flagged $net] 0] < $slew} {
+                    dict set flagged $net [list $slew $pin $corner $mode]
+                }
+            }
+            close $file
+        }
+    }
+    set worst {0 none}
+    dict for {net found} $flagged { if {[lindex $found 0] > [lindex $worst 0]} { set worst $found } }
+    puts "Slew judge [file tail $dir]: [dict size $flagged] nets at or over $::slew_reroute_ps ps, worst\
+        [lindex $worst 0] ps at [lindex $worst 1] ([lrange $worst 2 3])"
+    return $flagged
+}
+
+proc judge_slews {name} {
+    set dir $::stage_out/judge/$name
+    file mkdir $dir
+    write_def $dir/layout.def
+    set flagged [judge_def $dir/layout.def $dir]
+    file delete $dir/layout.def $dir/judge.odb $dir/judge.spef
+    return $flagged
+}
+
+# How bad a judged state is: the slew over the limit (slew_limit_ps) summed over the nets, weighed
+# slew_limit_weight times, and the slew over slew_reroute_ps summed over the nets; and its worst slew
+proc slew_score {flagged} {
+    set worst 0.0
+    set score 0.0
+    dict for {net found} $flagged {
+        set slew [lindex $found 0]
+        if {$slew > $worst} { set worst $slew }
+        set score [expr {$score + $slew - $::slew_reroute_ps + $::slew_limit_weight * max(0.0, $slew - $::slew_limit_ps)}]
+    }
+    list $score $worst
+}
+
+# Violations that the router leaves in the whole layout
+proc route_violations {label} {
+    set file $::stage_out/judge/$label/route_drc.rpt
+    report_route_drc $file
+    set count 0
+    set report [open $file]
+    foreach line [split [read $report] \n] { if {[regexp {^\s*violation type:} $line]} { incr count } }
+    close $report
+    return $count
+}
+
+# Mends of one round on the flagged nets, worst first, under the name LABEL. A round of KIND mend takes
+# at most LIMIT nets: drivers grow or move, and nets are routed again, crossings on M6 and up. A round
+# of KIND space gives the spacing rule to at most slew_spaced_per_round crossings that an earlier round
+# mended, whose drivers are large enough, and routes them first; nothing else moves. Returns the nets
+# that got the spacing rule.
+proc mend_slews {label kind flagged limit} {
+    set block [ord::get_db_block]
+    set slack_of_span [ord::microns_to_dbu 10]
+    set crossing_length [ord::microns_to_dbu 200]
+    global_route -start_incremental
+    set moved 0
+    set first {}
+    set spaced {}
+    set order [lsort -real -decreasing -index 1 [lmap {name found} $flagged { list $name [lindex $found 0] }]]
+    if {$kind eq "mend"} { set order [lrange $order 0 [expr {$limit - 1}]] }
+    foreach entry $order {
+        set name [lindex $entry 0]
+        set found [dict get $flagged $name]
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+            puts "Slew repair $label: $name ([lindex $found 0] ps) is no routed signal net; left"
+            continue
+        }
+        set crossing [expr {[[$net getWire] getLength] >= $crossing_length}]
+        set driver [lindex [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
+        set inst [expr {$driver eq "" ? "" : [$driver getInst]}]
+        set sizable [expr {$inst ne "" && ![$inst isDoNotTouch] && ![$inst isFixed]
+                           && [regexp {^(BUF|INV)x(\d+)[a-z]*_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> kind_of drive vt]}]
+        if {$kind eq "space"} {
+            if {[llength $spaced] >= $::slew_spaced_per_round || $::slew_spaced_nets + [llength $spaced] >= $::slew_spaced_most} break
+            if {!$crossing || [$net getNonDefaultRule] ne "NULL" || ![dict exists $::slew_worked $name]
+                || [dict exists $::slew_spaced_refused $name] || ($sizable && $drive < $::slew_driver_drive)} continue
+            keep_net_layers [get_nets [string map {[ \\[ ] \\]} $name]] M6-$::max_layer
+            assign_ndr -ndr $::slew_spaced_rule -net $name
+            lappend spaced $name
+            lappend first $name
+            puts "Slew repair $label: $name [lindex $found 0] ps at [lindex $found 1] ([lrange $found 2 3]): gets the spacing rule, routed first"
+            odb::dbWire_destroy [$net getWire]
+            continue
+        }
+        set what {}
+        if {$sizable && $drive < $::slew_driver_drive} {
+            set bigger [expr {$kind_of eq "BUF" ? "BUFx16f_ASAP7_75t_$vt" : "INVx13_ASAP7_75t_$vt"}]
+            lappend what "driver [$inst getName] grows from [[$inst getMaster] getName] to $bigger"
+            replace_cell [$inst getName] $bigger
+            incr moved
+        }
+        if {$sizable} {
+            set input [lindex [lmap iterm [$inst getITerms] { if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set iterm } else continue }] 0]
+            if {$input ne ""} {
+                set source [lmap iterm [[$input getNet] getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }]
+                set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+                lassign [pin_y_span [concat $source $loads]] low high
+                lassign [$inst getLocation] x y
+                set low [expr {$low - $slack_of_span}]
+                set high [expr {$high + $slack_of_span}]
+                if {$y < $low || $y > $high} {
+                    set target [expr {$y < $low ? $low : $high}]
+                    lappend what "driver moves from y [ord::dbu_to_microns $y] to [ord::dbu_to_microns $target]"
+                    $inst setLocation $x $target
+                    odb::dbWire_destroy [[$input getNet] getWire]
+                    incr moved
+                }
+            }
+        }
+        if {$crossing} {
+            keep_net_layers [get_nets [string map {[ \\[ ] \\]} $name]] M6-$::max_layer
+            if {[$net getNonDefaultRule] ne "NULL"} {
+                lappend first $name
+                lappend what "routed first under the spacing rule"
+            } else {
+                lappend what "routed again on M6 and up"
+            }
+        } else {
+            lappend what "routed again"
+        }
+        puts "Slew repair $label: $name [lindex $found 0] ps at [lindex $found 1] ([lrange $found 2 3]): [join $what {; }]"
+        dict set ::slew_worked $name 1
+        odb::dbWire_destroy [$net getWire]
+    }
+    if {$moved} { detailed_placement }
+    global_route -end_incremental
+    route_nets_first $first
+    return $spaced
+}
+
+# Violations that the router leaves, after one more routing call where the first left some
+proc clean_route {label} {
+    file mkdir $::stage_out/judge/$label
+    set violations [route_violations $label]
+    if {$violations > 0} {
+        puts "Slew repair $label: $violations routing violations; routing once more"
+        route_nets_first {}
+        set violations [route_violations $label]
+    }
+    return $violations
+}
+
+# Rounds of judged repair under the name PASS, up to ROUNDS. Rounds mend, and once no more than
+# slew_spaced_from nets are flagged, space and mend in turn; a spacing round then mends the nets that it
+# pushed over slew_reroute_ps. Each round is a trial: it is kept only if the router leaves no violation
+# (after one more routing call where the first left some) and the judge scores the layout lower
+# (slew_score), and otherwise taken back. A mending round taken back halves the
+# nets of the next; a net that got the spacing rule in a round taken back does not get it again.
+# Returns the nets still flagged.
+proc repair_slews {pass rounds} {
+    set flagged [judge_slews $pass.0]
+    set score [slew_score $flagged]
+    set limit [dict size $flagged]
+    set kind mend
+    for {set round 1} {$round <= $rounds && [dict size $flagged]} {incr round} {
+        set label $pass.$round
+        if {$kind eq "space" && [dict size $flagged] > $::slew_spaced_from} { set kind mend }
+        trial_open
+        set spaced [mend_slews $label $kind $flagged $limit]
+        if {$kind eq "space" && [llength $spaced] == 0} {
+            trial_close 0
+            puts "Slew repair $label: no net left for the spacing rule"
+            set kind mend
+            continue
+        }
+        set violations [clean_route $label]
+        if {$kind eq "space" && $violations == 0} {
+            # The spaced nets push their neighbours aside, so the same trial mends the nets that are then
+            # flagged before it is judged.
+            set pushed [judge_slews $label.spaced]
+            mend_slews $label.mend mend $pushed [dict size $pushed]
+            set violations [clean_route $label.mend]
+        }
+        set before "score [format %.0f [lindex $score 0]], worst [lindex $score 1] ps, [dict size $flagged] nets"
+        if {$violations > 0} {
+            trial_close 0
+            foreach name $spaced { dict set ::slew_spaced_refused $name 1 }
+            puts "Slew repair $label ($kind) taken back: $violations routing violations (before: $before)"
+            if {$kind eq "mend"} { set limit [expr {max(4, min($limit, [dict size $flagged]) / 2)}] }
+            set kind [expr {$kind eq "mend" ? "space" : "mend"}]
+            continue
+        }
+        set trial [judge_slews $label]
+        set trial_score [slew_score $trial]
+        set summary "score [format %.0f [lindex $trial_score 0]], worst [lindex $trial_score 1] ps, [dict size $trial] nets\
+            (before: $before)"
+        if {[lindex $trial_score 0] < [lindex $score 0]} {
+            trial_close 1
+            incr ::slew_spaced_nets [llength $spaced]
+            puts "Slew repair $label ($kind) kept: $summary"
+            set flagged $trial
+            set score $trial_score
+        } else {
+            trial_close 0
+            foreach name $spaced { dict set ::slew_spaced_refused $name 1 }
+            puts "Slew repair $label ($kind) taken back: $summary"
+            if {$kind eq "mend"} { set limit [expr {max(4, min($limit, [dict size $flagged]) / 2)}] }
+        }
+        set kind [expr {$kind eq "mend" ? "space" : "mend"}]
+    }
+    return $flagged
+}
+
+if {[info exists slew_reroute_ps]} {
+    source $::env(FINAL_HOOKS)
     set block [ord::get_db_block]
     set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
     foreach {layers adjustment} $layer_adjustments {
         set_global_routing_layer_adjustment $layers $adjustment
     }
-    set slack_of_span [ord::microns_to_dbu 10]
-    set crossing_length [ord::microns_to_dbu 200]
-    for {set round 1} {$round <= 8} {incr round} {
-        set nets {}
-        foreach net [$block getNets] {
-            set wire [$net getWire]
-            if {[$net getSigType] ne "SIGNAL" || $wire eq "NULL" || [$wire getLength] < [ord::microns_to_dbu 100]} continue
-            foreach pin [get_pins -quiet -of_objects [get_nets -quiet [string map {[ \\[ ] \\]} [$net getName]]]] {
-                if {[get_property $pin direction] eq "input" && [get_property $pin slew_max] > $slew_reroute_ps} {
-                    lappend nets $net
-                    break
-                }
-            }
-        }
-        puts "Slew repair round $round: [llength $nets] nets"
-        if {[llength $nets] == 0} break
-
-        global_route -start_incremental
-        set moved 0
-        foreach net $nets {
-            if {[[$net getWire] getLength] >= $crossing_length} {
-                set_net_routing -layers M6-$max_layer [get_nets [string map {[ \\[ ] \\]} [$net getName]]]
-            }
-            odb::dbWire_destroy [$net getWire]
-            set driver [lindex [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
-            if {$driver eq ""} continue
-            set inst [$driver getInst]
-            if {[$inst isDoNotTouch] || [$inst isFixed]} continue
-            if {![regexp {^(BUF|INV)x(\d+)[a-z]*_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> kind drive vt]} continue
-            if {$drive < 12} {
-                set bigger [expr {$kind eq "BUF" ? "BUFx12f_ASAP7_75t_$vt" : "INVx11_ASAP7_75t_$vt"}]
-                puts "Slew repair round $round: [$inst getName] grows from [[$inst getMaster] getName] to $bigger"
-                replace_cell [$inst getName] $bigger
-                incr moved
-            }
-            set input [lindex [lmap iterm [$inst getITerms] { if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set iterm } else continue }] 0]
-            if {$input eq ""} continue
-            set source [lmap iterm [[$input getNet] getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }]
-            set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
-            lassign [pin_y_span [concat $source $loads]] low high
-            lassign [$inst getLocation] x y
-            set low [expr {$low - $slack_of_span}]
-            set high [expr {$high + $slack_of_span}]
-            if {$y >= $low && $y <= $high} continue
-            set target [expr {$y < $low ? $low : $high}]
-            puts "Slew repair round $round: [$inst getName] moves from y [ord::dbu_to_microns $y] to [ord::dbu_to_microns $target]"
-            $inst setLocation $x $target
-            odb::dbWire_destroy [[$input getNet] getWire]
-            incr moved
-        }
-        if {$moved} { detailed_placement }
-        global_route -end_incremental
-        detailed_route -verbose 0
-        extract_for_timing $extraction
-    }
-    foreach mode $modes {
-        set_mode $mode
-        set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
-    }
-    set_mode func
+    file delete -force $stage_out/judge
+    create_ndr -name $slew_spaced_rule -spacing [list M6:M7 $slew_spaced_spacing]
+    set slew_spaced_nets 0
+    set slew_worked [dict create]
+    set slew_spaced_refused [dict create]
+    repair_slews loop $slew_repair_rounds
+    extract_for_timing $extraction
 }
 
 # Hold of the scan enable's paths
@@ -126,6 +319,14 @@ if {[info exists scan_enable_hold_margin]} {
     set_mode func
 }
 
+# After the hold repair's routing, the slews are judged again, and mended in a few more rounds.
+if {[info exists slew_reroute_ps]} {
+    if {[dict size [repair_slews after_hold $slew_after_hold_rounds]]} {
+        puts "Slew repair: nets at or over $slew_reroute_ps ps are left; see the final judge's report"
+    }
+    extract_for_timing $extraction
+}
+
 # Fill
 # Every gap in the rows gets a filler of its neighbours' threshold voltage, so that wells, implants and
 # rails run through. Decap cells stay out, since their metal could break spacing to the routed wires.
@@ -148,6 +349,30 @@ foreach net {VDD VSS} {
 }
 report_wiring $stage_out/wiring.rpt
 report_route_drc $stage_out/drc.rpt
+
+# Slews of the final DEF as sign-off reads them (slews.rpt: the worst load pins at each corner and mode),
+# and how much of each spaced net's M6 and M7 wire keeps the rule (ndr_held.rpt)
+if {[info exists slew_reroute_ps]} {
+    set dir $stage_out/judge/final
+    judge_def $stage_out/final.def $dir
+    set report [open $stage_out/slews.rpt w]
+    puts $report "# Load pins of the final DEF at or over $slew_report_ps ps, as flow/slew_judge.tcl reads them"
+    foreach corner $slew_judge_corners {
+        foreach mode $modes {
+            set file [open $dir/slews.$corner.$mode.txt]
+            set lines [lsort -real -decreasing -index 2 [split [string trim [read $file]] \n]]
+            close $file
+            set over [llength [lmap line $lines { if {[lindex $line 2] >= $slew_reroute_ps} { set line } else continue }]]
+            puts $report "$corner $mode: [llength $lines] pins at or over $slew_report_ps ps, $over at or over $slew_reroute_ps ps"
+            foreach line [lrange $lines 0 19] { puts $report "  $line" }
+        }
+    }
+    close $report
+    file delete $dir/judge.odb $dir/judge.spef
+    if {[catch {exec python3 scripts/ndr_held.py $stage_out/final.def $slew_spaced_rule M6 M7 > $stage_out/ndr_held.rpt}]} {
+        puts "Spacing rule: not held on every net, or not read; see $stage_out/ndr_held.rpt"
+    }
+}
 
 # Timing on extracted wires, read back from the SPEF that is handed off
 extract_parasitics {*}$extraction

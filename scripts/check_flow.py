@@ -16,7 +16,16 @@ CHECKS = [
     ("flow-drc", "router DRC violations", "drc.rpt"),
     ("flow-setup", "negative setup slack at any corner or mode", "scenes.rpt"),
     ("flow-hold", "negative hold slack at any corner or mode", "scenes.rpt"),
+    ("flow-slew", "load pins at or over the slew limit as the final stage's judge reads the DEF", "slews.rpt"),
+    ("flow-ndr", "nets of the spacing rule whose M6 and M7 wire kept under 95% of it", "ndr_held.rpt"),
 ]
+
+# The specification's slew limit, in ps
+SLEW_LIMIT_PS = 320.0
+
+
+class NotApplicable(Exception):
+    """The level has nothing for this check to read, and says so in its final log."""
 
 
 def read(path):
@@ -36,9 +45,20 @@ def sdc(folder):
 
 
 def placement(folder):
+    """Legaliser errors and warnings. DPL-9537 says that legalising a routed layout moved cells far and
+    asks for the timing after the route: it stands as a note where the final stage's setup and hold at
+    every corner and mode, timed after it, pass, and as a fault otherwise."""
     text = read(os.path.join(folder, "placement.rpt")) + read(os.path.join(folder, "final.log"))
     pattern = re.compile(r"\[(ERROR|WARNING) DPL-\d+\]")
-    return [line.strip() for line in text.splitlines() if pattern.search(line)]
+    found = [line.strip() for line in text.splitlines() if pattern.search(line)]
+    timed = not slack(folder, "max") and not slack(folder, "min")
+    faults = []
+    for line in found:
+        if "DPL-9537" in line and timed:
+            print(f"NOTE    {line[:160]} (setup and hold pass after it)")
+        else:
+            faults.append(line)
+    return faults
 
 
 def supply(folder):
@@ -79,6 +99,44 @@ def slack(folder, side):
     return faults
 
 
+def judged(folder, report):
+    """The report's text; NotApplicable where the final stage judged no slews at all."""
+    path = os.path.join(folder, report)
+    if not os.path.exists(path) and "Slew judge" not in read(os.path.join(folder, "final.log")):
+        raise NotApplicable("the final stage has no slew repair at this level (no judge in final.log)")
+    return read(path)
+
+
+def slews(folder):
+    text = judged(folder, "slews.rpt")
+    faults = []
+    sections = 0
+    for line in text.splitlines():
+        header = re.match(r"^(\S+ \S+): (\d+) pins at or over", line)
+        if header:
+            sections += 1
+            scene = header.group(1)
+            continue
+        words = line.split()
+        if len(words) == 3 and not line.startswith("#"):
+            if float(words[2]) >= SLEW_LIMIT_PS:
+                faults.append(f"{scene} {words[0]} {words[2]} ps")
+    if sections == 0:
+        return ["slews.rpt has no corner and mode"]
+    return faults
+
+
+def ndr_held(folder):
+    text = judged(folder, "ndr_held.rpt")
+    match = re.search(r"^rule \S+ held on (\d+) of (\d+) nets", text, re.MULTILINE)
+    if not match:
+        return ["ndr_held.rpt has no summary line: " + " ".join(text.split())[:160]]
+    faults = [line.strip() for line in text.splitlines() if line.endswith("NOT HELD")]
+    if int(match.group(1)) != int(match.group(2)) and not faults:
+        faults.append(match.group(0))
+    return faults
+
+
 FINDERS = {
     "flow-unconstrained": unconstrained,
     "flow-sdc": sdc,
@@ -88,6 +146,8 @@ FINDERS = {
     "flow-drc": drc,
     "flow-setup": lambda folder: slack(folder, "max"),
     "flow-hold": lambda folder: slack(folder, "min"),
+    "flow-slew": slews,
+    "flow-ndr": ndr_held,
 }
 
 
@@ -123,6 +183,12 @@ def main():
     for key, purpose, report in CHECKS:
         try:
             faults = FINDERS[key](final)
+        except NotApplicable as reason:
+            print(f"N/A     {arguments.level}:{key}: {reason}")
+            if pending.pop(key, None):
+                print(f"FAIL    {arguments.level}:{key} is listed in {arguments.pending} but does not apply")
+                failed += 1
+            continue
         except (OSError, IndexError, ValueError) as error:
             faults = [f"cannot check: {error}"]
         listed = pending.pop(key, None)

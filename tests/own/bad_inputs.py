@@ -67,6 +67,19 @@ def late_slice_clock(source, target, instance, cell):
     return "%s (drove %s, was %s)" % (cell, net, found.group(2))
 
 
+def tapered_rule_def(target):
+    """A DEF whose one net of a non-default rule has a tenth of its M6 wire tapered, and another all of it."""
+    open(target, "w").write(
+        "VERSION 5.8 ;\nDESIGN bad ;\nUNITS DISTANCE MICRONS 1000 ;\n"
+        "NONDEFAULTRULES 1 ;\n- crossing_spaced\n  + LAYER M6 SPACING 64 ;\nEND NONDEFAULTRULES\n"
+        "NETS 2 ;\n"
+        "- a ( u1 A ) ( u2 Y ) + USE SIGNAL + NONDEFAULTRULE crossing_spaced\n"
+        "  + ROUTED M6 ( 0 1000 ) ( 200000 * )\n  NEW M6 TAPER ( 200000 1000 ) ( 220000 * ) ;\n"
+        "- b ( u3 A ) ( u4 Y ) + USE SIGNAL + NONDEFAULTRULE crossing_spaced\n"
+        "  + ROUTED M6 TAPER ( 0 2000 ) ( 200000 * ) ;\n"
+        "END NETS\nEND DESIGN\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True)
@@ -89,6 +102,9 @@ def main():
 
     # Scan: a flop that no longer shifts
     victim = broken_scan_def(arguments.crossbar_def, os.path.join(out, "operand_xbar.def"))
+
+    # Non-default rule: nets whose M6 wire is tapered
+    tapered_rule_def(os.path.join(out, "ndr_held.def"))
 
     # Floorplan: a west-edge pin on the east edge
     moved_pin_def(arguments.placed_def or arguments.crossbar_def, os.path.join(out, "operand_xbar_pins.def"))

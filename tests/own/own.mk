@@ -32,6 +32,9 @@ selftest-ir-split: $(BAD)/inputs.txt
 	@python3 scripts/ir_split.py --limit $(IR_LIMIT_PCT) --top $(BAD)/signoff/exec_cluster/report.json \
 	    $(foreach level,lane_slice operand_xbar,--partition $(BAD)/signoff/$(level)/report.json)
 
+selftest-ndr-held: $(BAD)/inputs.txt
+	@python3 scripts/ndr_held.py $(BAD)/ndr_held.def crossing_spaced M6 M7
+
 # Flat timing and clock arrival, on the sign-off runs' netlists and parasitics: the functional clock at
 # 400 ps, and slice 1's clock branch behind a delay cell
 $(BAD)/flat/inputs.txt: tests/own/bad_inputs.py $(SIGNOFF_RESULTS)/exec_cluster/layout/final.v
@@ -56,7 +59,7 @@ selftest-port-budgets:
 	@sed -i '1s/ [^ ]*$$//' $(BAD)/ports/func_SS/ports.txt
 	@python3 scripts/port_budgets.py --flat $(BAD)/ports --label "bad input" -o $(BAD)/ports/port_budgets.rst
 
-SELFTESTS := scan-shift reset-x latency floorplan slvt outline ir-split flat-timing clock port-budgets
+SELFTESTS := scan-shift reset-x latency floorplan slvt outline ir-split flat-timing clock port-budgets ndr-held
 
 .PHONY: checks-selftest $(addprefix selftest-,$(SELFTESTS))
 checks-selftest:
