@@ -103,6 +103,12 @@ Run   Level          Stage reached  WNS ps   TNS ps   Hold ps   Overflow  Area u
 53    exec_cluster   routed         +16.7    0        +10.9     0 DRC     not read   not read   top_slew_repair
 54    exec_cluster   routed         +16.7    0        +11.7     0 DRC     not read   not read   top_slew_repair
 55    exec_cluster   routed         +23.9    0        +11.8     0 DRC     132,661    not read   top_slew_repair
+56    exec_cluster   routed         +16.7    0        +11.8     5 DRC     not read   not read   top_slew_judge
+57    exec_cluster   final, stopped not read not read not read  not read  not read   not read   top_slew_judge
+58    exec_cluster   routed         +16.7    0        +11.4     0 DRC     not read   not read   top_slew_judge
+59    exec_cluster   final, stopped not read not read not read  not read  not read   not read   top_slew_judge
+60    exec_cluster   final, stopped not read not read not read  not read  not read   not read   top_slew_judge
+61    exec_cluster   routed         +23.9    0        +11.4     0 DRC     132,806    not read   top_slew_judge
 ===== ============== ============== ======== ======== ========= ========= ========== ========== =================
 
 Run 1 used the plan's 160 um slice (81 % utilization). Runs 2 onwards use the 215 um slice and the
@@ -169,3 +175,9 @@ empty build folder. Its slice and crossbar equal runs 38 and 14 byte for byte an
 figures are those of the whole sign-off runs (``make_signoff.txt``, ``exec_cluster/signoff.txt``), and its
 area is the cells' and macros' area from the top's sign-off report.
 
+
+Runs 56 to 61 ran the top's final stage again on run 55's routed database, with the slews judged as
+sign-off reads the DEF (``top_slew_judge``). Runs 57, 59 and 60 were stopped inside the final stage once
+their rounds showed the loop's fault; run 57's log was cut short by a second run in the same folder.
+Runs 56 and 58 give the flow's final reports. Run 61 is the flow of commit ``ebacf5e``: its setup is that
+of ``signoff run --only slack,electrical`` on it, its hold and area the flow's final reports.
