@@ -1,5 +1,5 @@
-Top slews judged as sign-off reads them, runs 56 to 60
-=====================================================
+Top slews judged as sign-off reads them, runs 56 to 61
+======================================================
 
 Release 1.0's top (run 55) was open at sign-off on 4 load pins over the 320 ps slew limit at SS
 (rebuffer1639/A 328.5 ps, rebuffer329/A 325.1, load_slew8729/A 323.9, rebuffer3258/A 320.9). Its final
