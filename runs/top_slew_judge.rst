@@ -198,7 +198,10 @@ The 8 spaced nets, from their figures after loop.3 to the final DEF (run 58's fo
 of a similar layout, in brackets where it had them): net8492 368.8 to 272.9 ps (245.9), net3687 336.4 to
 under 250 (222.3), net9835 335.4 to under 250, net8708 332.7 to under 250 (233.7), net3937 325.8 to under
 250 (227.2), net3583 317.9 to under 250 (218.8), net2070 315.8 to under 250 (219.6), net1452 304.0 to under
-250. The DEF gives each the rule with no tapered wire on M6 or M7 (``ndr_held.rpt``: held on 8 of 8).
+250. The DEF gives each the rule with no tapered wire on M6 or M7 (``ndr_held.rpt``: held on 8 of 8). The
+router's log agrees: after every kept round it writes 6 um of non-default-rule wire as taper, the same 6 um
+as before the first round, which belong to the clock tree's own rule, and it names no place where the
+spacing rule was not kept (DRT-9920 appears only in rounds that were taken back).
 
 The final stage's own reports for run 61: setup +16.7 ps at SS, hold +11.4 ps at FF (run 55: +16.7 and
 +11.8), no routing violation, SLVT 23.3 % (run 55: 23.3 %). The slew loop and its judges took about 20 of
