@@ -160,3 +160,13 @@ set slew_after_hold_rounds 4
 set slew_limit_ps     320
 set slew_limit_weight 20
 set slew_report_ps     250
+
+# Threshold voltage of the port band's input buffers after routing
+# The L1 return inputs' buffers are placed as LVT (port_band_cells) and the final stage, once the wires
+# are in place, changes them to this RVT twin, which has the same footprint, pins and wires. Flat timing
+# of run 61 read the thinnest hold in the design on these inputs: +0.9 ps in shift mode at FF into the
+# slice's rsp_first registers next to the centre, behind a buffer of 10.7 ps, and +4.6 ps in
+# functional mode at SS. With RVT buffers the same wires and parasitics read +3.0 and +11.6 ps, for
+# 7.4 ps less setup at SS on paths that keep 54 ps.
+set port_band_final_cells {l1_rsp_data* BUFx2_ASAP7_75t_R}
+

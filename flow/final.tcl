@@ -327,6 +327,35 @@ if {[info exists slew_reroute_ps]} {
     extract_for_timing $extraction
 }
 
+# Threshold voltage of the port band's buffers
+# A port's buffer changes to a twin of the same footprint and pins, so that no wire moves. The band's
+# buffers are kept from repair (dont_touch), which is lifted for the change and set again.
+if {[info exists port_band_final_cells]} {
+    set block [ord::get_db_block]
+    foreach {pattern name} $port_band_final_cells {
+        set master [[ord::get_db] findMaster $name]
+        if {$master eq "NULL"} { error "port band: no master $name" }
+        set changed 0
+        foreach bterm [$block getBTerms] {
+            if {![string match $pattern [$bterm getName]]} continue
+            set loads [lmap iterm [[$bterm getNet] getITerms] { $iterm getInst }]
+            if {[llength $loads] != 1} { error "port band: [$bterm getName] has [llength $loads] cells" }
+            set inst [lindex $loads 0]
+            set old [$inst getMaster]
+            if {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]} {
+                error "port band: [$old getName] and $name differ in size"
+            }
+            set kept [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            if {![$inst swapMaster $master]} { error "port band: [$inst getName] cannot become $name" }
+            $inst setDoNotTouch $kept
+            incr changed
+        }
+        puts "port band: $changed buffers of $pattern are now $name"
+    }
+    extract_for_timing $extraction
+}
+
 # Fill
 # Every gap in the rows gets a filler of its neighbours' threshold voltage, so that wells, implants and
 # rails run through. Decap cells stay out, since their metal could break spacing to the routed wires.
