@@ -130,9 +130,11 @@ Timing at the ports
 The issue ports are timed with 330 ps outside the block, the L1 ports with 375 ps, both against the mean
 clock arrival at the port registers. ``issue_ready``, ``issue_warp_busy`` and ``l1_rsp_ready`` come from
 registers. Every L1 data and address port passes through one buffer in the port band, a strip of three rows
-along the south edge under the slices, placed at the port's own x. The inputs get an LVT BUFx2 and the
-outputs an SLVT one, 20 ps at SS with their wire and 10 ps at FF, so the slices' own L1 pins are budgeted at
-the top's 375 ps plus 20. The remaining L1 fields leave from registers at the top. In scan shift every port
+along the south edge under the slices, placed at the port's own x. The outputs get an SLVT BUFx2, 20 ps at
+SS with its wire and 10 ps at FF, so the slices' own L1 pins are budgeted at the top's 375 ps plus 20. The
+inputs are placed with an LVT BUFx2, which the final stage changes to its RVT twin (same footprint and
+wires) once routed: 28 to 31 ps at SS with its wire and 13 ps at FF in run 62, more than the 20 ps share at
+SS, for 2 ps more hold at FF and 7 ps at SS on the L1 return paths, whose setup keeps 54 ps or more. The remaining L1 fields leave from registers at the top. In scan shift every port
 has 2,000 ps outside the block in a period of 10 ns.
 
 Port budgets of the partitions

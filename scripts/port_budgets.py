@@ -271,7 +271,11 @@ def derivation_lines(sdcs, budgets, top_l1):
         "``l1_`` in functional mode: the top's L1 budget of %g ps plus %g ps for the buffer in the "
         "top's port band and its wire at SS. The return data (``l1_rsp_``) may arrive %g ps before the "
         "slice's mean clock, because the slices at the ends of the strip are clocked later than the "
-        "top's registers at FF by more than that buffer's delay." % (top_l1["func", "out"], band, -l1_in["min"]),
+        "top's registers at FF by more than that buffer's delay. From run 62 on, the final stage gives the "
+        "return data RVT buffers, for hold, and these take more than that share at SS (up to 31 ps with "
+        "their wire in run 62, by the run record on the port band's threshold voltage); the setup that "
+        "the slices' L1 return paths keep with them is in the table below."
+        % (top_l1["func", "out"], band, -l1_in["min"]),
         "``scan_``: the same %g ps as the partition ports, with no split of its own in the constraints. "
         "In functional mode ``scan_en`` is held low and ``scan_in`` and ``scan_out`` have no setup path, "
         "so only their hold is timed." % func_slice["scan_", "in"]["max"],
