@@ -109,6 +109,7 @@ Run   Level          Stage reached  WNS ps   TNS ps   Hold ps   Overflow  Area u
 59    exec_cluster   final, stopped not read not read not read  not read  not read   not read   top_slew_judge
 60    exec_cluster   final, stopped not read not read not read  not read  not read   not read   top_slew_judge
 61    exec_cluster   routed         +23.9    0        +11.4     0 DRC     132,806    not read   top_slew_judge
+62    exec_cluster   routed         +23.9    0        +14.3     0 DRC     132,806    not read   top_port_band_vt
 ===== ============== ============== ======== ======== ========= ========= ========== ========== =================
 
 Run 1 used the plan's 160 um slice (81 % utilization). Runs 2 onwards use the 215 um slice and the
@@ -181,3 +182,9 @@ sign-off reads the DEF (``top_slew_judge``). Runs 57, 59 and 60 were stopped ins
 their rounds showed the loop's fault; run 57's log was cut short by a second run in the same folder.
 Runs 56 and 58 give the flow's final reports. Run 61 is the flow of commit ``ebacf5e``: its setup is that
 of ``signoff run --only slack,electrical`` on it, its hold and area the flow's final reports.
+
+Run 62 is the flow of commit ``8c5d771``: run 61's final stage, whose last step now changes the L1 return
+inputs' port-band buffers to RVT (``top_port_band_vt``). It was built in the repository's build folder from
+run 61's routed database; its final DEF differs from run 61's only in the masters of those 512 buffers and
+of 1,572 fillers. Its setup and hold are those of a whole sign-off run on it in that folder (2026-12-25,
+SIGNOFF PASS), its area the flow's final report, equal to run 61's.

@@ -17,9 +17,9 @@ exec_cluster,core_area_um2,142462
 exec_cluster,die_area_um2,145004
 exec_cluster,excepted_endpoints,40
 exec_cluster,exceptions,4
-exec_cluster,hold_slack_ns,0.011367
+exec_cluster,hold_slack_ns,0.01427
 exec_cluster,period_ns,0.833
-exec_cluster,power_mw,221.198
+exec_cluster,power_mw,221.197
 exec_cluster,setup_slack_ns,0.023855
 exec_cluster,synth_cells,15193
 exec_cluster,timed_endpoints,22216
