@@ -1,12 +1,12 @@
 Hold on the L1 return inputs: the port band's input buffers in RVT, run 62
-========================================================================
+==========================================================================
 
-Release 1.1's top (run 61) kept every margin of release 1.0 but one: flat timing read hold +0.9 ps in
-shift mode at FF, against release 1.0's +1.3 ps. The path is the same kind in both releases: an L1 return
-input (``l1_rsp_data[127]``, and its copies 255, 383 and 511 in the other slices) through its buffer in the
-port band into the slice's ``rsp_first`` register next to the centre. Flat timing counts the input's
-delay from the mean clock arrival of all levels' registers, and after run 61's slew reroutes that mean came
-0.7 ps earlier at FF. Functional mode at SS had the next thinnest hold on the same inputs (+4.6 ps).
+With release 1.1's top (run 61) flat timing read hold +0.9 ps in shift mode at FF, against release 1.0's
++1.3 ps. The path is the same kind in both releases: an L1 return input (``l1_rsp_data[127]``, and its
+copies 255, 383 and 511 in the other slices) through its buffer in the port band into the slice's
+``rsp_first[127]`` register, thinnest in u_slice0 and u_slice1. Flat timing counts the input's delay from
+the mean clock arrival of all levels' registers, and after run 61's slew reroutes that mean came 0.7 ps
+earlier at FF. Functional mode at SS had the next thinnest hold on the same inputs (+4.6 ps).
 
 The change
 ----------
@@ -45,4 +45,8 @@ Run 62 is the final stage of the flow of commit ``8c5d771`` on run 61's routed d
 crossbar run 14). Against run 61's final DEF it differs in 512 buffers' masters and 1,572 fillers'
 masters; every placement and wire is the same. The flow's own figures at the top: setup +16.7 ps (as run
 61), hold +14.4 ps (run 61: +11.4 ps); slews as run 61 (worst load pin 307.6 ps at SS); flow checks pass.
-Its sign-off figures are those of the whole runs recorded for release 1.2 (``make_signoff.txt``).
+Its sign-off figures are those of the whole runs of ``make signoff`` on commit ``8c5d771`` recorded for
+release 1.2 (``make_signoff.txt``): SIGNOFF PASS at every level; at the top setup +23.9 ps and hold +14.3 ps
+(run 61: +23.9 and +11.4); flat timing setup +0.1 ps and hold +3.0 ps in shift mode at FF, +11.6 ps in
+functional mode at SS and +5.9 ps at FF, equal to the trial above; the clock check 26.5 ps of 41.6 ps as
+for run 61.
