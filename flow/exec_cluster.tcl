@@ -97,6 +97,26 @@ set macro_grids {
     operand_xbar {} {{M6 M7 {0.34 0.08}}}
 }
 
+# Grid patches of the final stage
+# The rails of the channel between the crossbar and the third slice (x 515.7 to 523.6 um) get their
+# current from one M5 strap, at x 520.926, since the regular strap west of it (x 515.526) stands over the
+# crossbar's halo, where the rows end. The channel holds a clock buffer of the top's tree beside the
+# crossing drivers that the slew repair grew, and run 62's whole sign-off read the top's worst drop
+# there: 6.14 mV on VDD, 3.3 mV of it along 3.4 um of rail. The final stage therefore adds a VDD strap
+# between the two, from the M6 strap at y 46.28 to the one at 67.88, joined to the three M6 straps that
+# it crosses and to the VDD rails under it, and routes again the signal nets within grid_patch_clearance
+# of it. Clock wires are kept as they are, since a rerouted branch moves arrivals across the boundaries
+# (a first trial, which routed the long branch to the fourth slice again, moved its clock pin 19 ps
+# later at SS); the strap stands at x 518.274, clear of that branch, and leaves out the one rail whose
+# stack would touch a leaf net. It is drawn after routing so that the routed layout stays as it was but
+# for the nets in its way.
+set grid_patches {
+    {VDD 518.274 46.136 68.024}
+}
+set grid_patch_width 0.12
+set grid_patch_vias {M2 VIA23_1_3_36_36 M3 VIA34_1_2_58_52 M4 VIA45_1_2_58_58 M5 via5_6_120_288_1_2_58_322}
+set grid_patch_clearance 0.05
+
 # Placement
 # The top's long wires cross the slices on M6 and M7, so they are estimated on M6 rather than by the
 # platform's average, which is nearly three times as resistive.

@@ -280,6 +280,159 @@ proc repair_slews {pass rounds} {
     return $flagged
 }
 
+# Grid patches
+# Wires and vias of nets of the kinds KINDS, as {layers xl yl xh yh} in DBU, that reach into BOX (DBU)
+proc routed_shapes {kinds box} {
+    lassign $box bx0 by0 bx1 by1
+    set shape [odb::dbShape]
+    set walk [odb::dbWireShapeItr]
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni $kinds} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        $walk begin $wire
+        while {[$walk next $shape]} {
+            if {[$shape xMax] < $bx0 || [$shape xMin] > $bx1 || [$shape yMax] < $by0 || [$shape yMin] > $by1} continue
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                set layers [lmap b [$via getBoxes] { [$b getTechLayer] getName }]
+            } else {
+                set layers [list [[$shape getTechLayer] getName]]
+            }
+            lappend found [list $net $layers [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    return $found
+}
+
+# The nets of SHAPES (from routed_shapes) that come within CLEARANCE (DBU) of any of BOXES, on the box's layer
+proc nets_near {shapes boxes clearance} {
+    set found [dict create]
+    foreach item $shapes {
+        lassign $item net layers lx ly hx hy
+        foreach box $boxes {
+            lassign $box layer bx0 by0 bx1 by1
+            if {$bx1 + $clearance < $lx || $bx0 - $clearance > $hx || $by1 + $clearance < $ly || $by0 - $clearance > $hy
+                || $layer ni $layers} continue
+            dict set found $net 1
+            break
+        }
+    }
+    return [dict keys $found]
+}
+
+# The boxes, as {layer xl yl xh yh} in DBU, of VIA placed at X Y
+proc via_boxes {via x y} {
+    lmap b [$via getBoxes] {
+        list [[$b getTechLayer] getName] [expr {$x + [$b xMin]}] [expr {$y + [$b yMin]}] [expr {$x + [$b xMax]}] [expr {$y + [$b yMax]}]
+    }
+}
+
+# An M5 strap of NET at X from Y0 to Y1 (um), WIDTH wide, joined to each M6 strap of NET that it crosses
+# and to each M2 rail of NET under it, by the vias that the grid uses for its own M5 straps (VIAS: the
+# via on each bottom layer, M2 to M5). The M3 pad of each rail's stack is filled to a rectangle, as the
+# grid's own stacks are. Clock wires stay as they are: a rail's stack within CLEARANCE (um) of one is left
+# out, and a strap within it of one is an error. Returns the new boxes as {layer xl yl xh yh} in DBU.
+proc grid_patch_shapes {netname x y0 y1 width vias clearance} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set net [$block findNet $netname]
+    if {$net eq "NULL"} { error "grid patch: no net $netname" }
+    set swire [lindex [$net getSWires] 0]
+    set X [ord::microns_to_dbu $x]
+    set Y0 [ord::microns_to_dbu $y0]
+    set Y1 [ord::microns_to_dbu $y1]
+    set half [expr {[ord::microns_to_dbu $width] / 2}]
+    set gap [ord::microns_to_dbu $clearance]
+    foreach {layer name} $vias {
+        set via($layer) [$block findVia $name]
+        if {$via($layer) eq "NULL"} { error "grid patch: no via $name" }
+    }
+    # A rail or strap counts where it runs at least the via's half width past X on both sides.
+    set reach [ord::microns_to_dbu 0.06]
+    set rails {}
+    set straps {}
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia]} continue
+            set layer [[$box getTechLayer] getName]
+            set yc [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$yc < $Y0 || $yc > $Y1 || [$box xMin] > $X - $reach || [$box xMax] < $X + $reach} continue
+            if {$layer eq "M2" && [$box getWireShapeType] eq "FOLLOWPIN"} { lappend rails $yc }
+            if {$layer eq "M6"} { lappend straps $yc }
+        }
+    }
+    set rails [lsort -integer -unique $rails]
+    set straps [lsort -integer -unique $straps]
+    if {[llength $straps] == 0 || [llength $rails] == 0} {
+        error "grid patch: $netname at x $x um crosses [llength $straps] M6 straps and [llength $rails] rails"
+    }
+    set margin [ord::microns_to_dbu 1]
+    set clocks [routed_shapes CLOCK [list [expr {$X - $margin}] [expr {$Y0 - $margin}] [expr {$X + $margin}] [expr {$Y1 + $margin}]]]
+    set strap [list [list M5 [expr {$X - $half}] $Y0 [expr {$X + $half}] $Y1]]
+    foreach y $straps { lappend strap {*}[via_boxes $via(M5) $X $y] }
+    set near [nets_near $clocks $strap $gap]
+    if {[llength $near]} {
+        error "grid patch: the strap at x $x um comes within $clearance um of clock nets [lmap n $near { $n getName }]"
+    }
+    set m3 [$tech findLayer M3]
+    set pad_x [ord::microns_to_dbu 0.045]
+    set pad_y [ord::microns_to_dbu 0.017]
+    set added $strap
+    odb::dbSBox_create $swire [$tech findLayer M5] [expr {$X - $half}] $Y0 [expr {$X + $half}] $Y1 STRIPE
+    foreach y $straps { odb::dbSBox_create $swire $via(M5) $X $y STRIPE }
+    set joined 0
+    set skipped {}
+    foreach y $rails {
+        set stack [list [list M3 [expr {$X - $pad_x}] [expr {$y - $pad_y}] [expr {$X + $pad_x}] [expr {$y + $pad_y}]]]
+        foreach layer {M2 M3 M4} { lappend stack {*}[via_boxes $via($layer) $X $y] }
+        if {[llength [nets_near $clocks $stack $gap]]} {
+            lappend skipped [ord::dbu_to_microns $y]
+            continue
+        }
+        foreach layer {M2 M3 M4} { odb::dbSBox_create $swire $via($layer) $X $y STRIPE }
+        odb::dbSBox_create $swire $m3 [expr {$X - $pad_x}] [expr {$y - $pad_y}] [expr {$X + $pad_x}] [expr {$y + $pad_y}] DRCFILL
+        lappend added {*}$stack
+        incr joined
+    }
+    puts "Grid patch: $netname M5 strap at x $x um from y $y0 to $y1 um, joined to [llength $straps] M6 straps and\
+        $joined of [llength $rails] rails; left out beside clock wires: rails at y [join $skipped {, }] um"
+    return $added
+}
+
+# Adds the grid patches, and routes again the signal nets in their way. A trial: taken back if the router
+# leaves violations after one more routing call.
+proc patch_grid {} {
+    trial_open
+    set added {}
+    foreach patch $::grid_patches {
+        lassign $patch netname x y0 y1
+        lappend added {*}[grid_patch_shapes $netname $x $y0 $y1 $::grid_patch_width $::grid_patch_vias $::grid_patch_clearance]
+    }
+    set xs [lmap box $added { lindex $box 1 }]
+    set ys [lmap box $added { lindex $box 2 }]
+    set margin [ord::microns_to_dbu 1]
+    set region [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+        [expr {[tcl::mathfunc::max {*}[lmap box $added { lindex $box 3 }]] + $margin}] \
+        [expr {[tcl::mathfunc::max {*}[lmap box $added { lindex $box 4 }]] + $margin}]]
+    set nets [nets_near [routed_shapes SIGNAL $region] $added [ord::microns_to_dbu $::grid_patch_clearance]]
+    puts "Grid patch: [llength $nets] signal nets in the way are routed again: [join [lmap net $nets { $net getName }] { }]"
+    global_route -start_incremental
+    foreach net $nets { odb::dbWire_destroy [$net getWire] }
+    global_route -end_incremental
+    route_nets_first {}
+    set violations [clean_route grid_patch]
+    if {$violations > 0} {
+        trial_close 0
+        puts "Grid patch taken back: $violations routing violations"
+        return
+    }
+    trial_close 1
+    puts "Grid patch kept"
+}
+
 if {[info exists slew_reroute_ps]} {
     source $::env(FINAL_HOOKS)
     set block [ord::get_db_block]
@@ -317,6 +470,13 @@ if {[info exists scan_enable_hold_margin]} {
     set_case_analysis 1 [get_ports scan_en]
     set_input_delay {*}$reference -min 0 [get_ports scan_en]
     set_mode func
+}
+
+# Grid patches (grid_patches), once the hold repair has routed: the slews that follow judge the
+# nets that the patches pushed aside.
+if {[info exists grid_patches]} {
+    patch_grid
+    extract_for_timing $extraction
 }
 
 # After the hold repair's routing, the slews are judged again, and mended in a few more rounds.
