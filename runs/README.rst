@@ -110,6 +110,8 @@ Run   Level          Stage reached  WNS ps   TNS ps   Hold ps   Overflow  Area u
 60    exec_cluster   final, stopped not read not read not read  not read  not read   not read   top_slew_judge
 61    exec_cluster   routed         +23.9    0        +11.4     0 DRC     132,806    not read   top_slew_judge
 62    exec_cluster   routed         +23.9    0        +14.3     0 DRC     132,806    not read   top_port_band_vt
+63    exec_cluster   routed         +16.7    0        +12.0     0 DRC     132,806    not read   top_grid_patch
+64    exec_cluster   routed         +23.9    0        +14.3     0 DRC     132,806    not read   top_grid_patch
 ===== ============== ============== ======== ======== ========= ========= ========== ========== =================
 
 Run 1 used the plan's 160 um slice (81 % utilization). Runs 2 onwards use the 215 um slice and the
@@ -188,3 +190,9 @@ inputs' port-band buffers to RVT (``top_port_band_vt``). It was built in the rep
 run 61's routed database; its final DEF differs from run 61's only in the masters of those 512 buffers and
 of 1,572 fillers. Its setup and hold are those of a whole sign-off run on it in that folder (2026-12-25,
 SIGNOFF PASS), its area the flow's final report, equal to run 61's.
+
+Runs 63 and 64 are the flow of commit ``288c77d`` and the one before it on run 61's routed database: the
+final stage now draws a VDD strap in the channel east of the crossbar once routed (``top_grid_patch``).
+Run 63 routed the clock nets in the strap's way again too and was not kept; its figures are the flow's
+final reports. Run 64 leaves clock wires in place; its setup and hold are those of a whole sign-off run on
+it in the repository's build folder (2026-12-25, SIGNOFF PASS), its area the flow's final report.
