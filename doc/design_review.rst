@@ -41,7 +41,7 @@ S2  A pending-write bit per register cannot order a       high     16 tracking e
     load, a reader, a rewrite and a second reader of one           against older entries of the same warp; a
     register: it either reads the wrong value or hangs             collector waits only for those
 S3  The top IR-drop check would see the partitions        medium   The top's drop analysis takes each partition's      ``ir-split`` own check on
-    without their power, so 1.5 % can pass while the               power from its own sign-off run, 12 mW of SRAM per   the runs of runs 55, 61, 62
+    without their power, so 1.5 % can pass while the               power from its own sign-off run, 12 mW of SRAM per   the runs of runs 55, 61, 62, 64
     real drop is larger                                            slice included; the total current is compared with
                                                                    the whole cluster's power
 S4  A stream that changes bank pattern stalls although    medium   Conflict-free is defined per cycle: no source in    ``banks``

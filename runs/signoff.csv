@@ -23,7 +23,7 @@ exec_cluster,power_mw,221.197
 exec_cluster,setup_slack_ns,0.023855
 exec_cluster,synth_cells,15193
 exec_cluster,timed_endpoints,22216
-exec_cluster,wire_length_um,552983
+exec_cluster,wire_length_um,552982
 lane_slice,bench_accumulate_cycles_per_fma,2
 lane_slice,bench_bank_read_wait_max,24
 lane_slice,bench_cycles,1741
