@@ -1,5 +1,5 @@
 Static IR drop at the top: a VDD strap in the channel east of the crossbar, runs 63 and 64
-========================================================================================
+==========================================================================================
 
 Release 1.0's top dropped 0.82 % on VDD at its worst node (5.70 mV in a whole sign-off run of run 55),
 releases 1.1 and 1.2 0.88 % (6.14 mV, run 62), and 1.55 % with the crossbar's own drop against 1.49 %.
@@ -69,3 +69,31 @@ on VDD and 3.97 mV (0.57 %) on VSS, against 6.14 mV (0.88 %) and 3.97 mV for run
 now a supply pin of u_slice0 (x 108.2, y 93.9 um); the clock buffer's node reads 2.48 mV, and no node
 of the channel more than 2.74 mV.
 
+
+Release 1.3
+-----------
+
+``make signoff`` with ``--record`` from a fresh clone of ``288c77d`` (``make_signoff.txt``) rebuilt run 64
+byte for byte (its final DEF equal to the one above) and passed all 13 items. Against release 1.2 (run 62):
+
+========================================= ============== ============== =================================
+Figure                                    Release 1.2    Release 1.3    Note
+========================================= ============== ============== =================================
+Worst static drop, VDD                    0.88 %         0.57 %         3.98 mV, a supply pin of u_slice0
+Worst static drop, VSS                    0.57 %         0.57 %
+IR split (top and crossbar)               1.549 %        1.241 %        ``make check-ir-split``
+Top setup, SS                             +23.9 ps       +23.9 ps
+Top hold                                  +14.3 ps       +14.3 ps
+Clock check, worst boundary skew          26.5 ps        26.5 ps        of 41.6 ps
+Flat setup, func SS                       +0.1 ps        +0.1 ps        inside a slice (SRAM path)
+Flat hold, func SS                        +11.6 ps       +12.6 ps
+Flat hold, func FF                        +5.9 ps        +5.9 ps
+Flat hold, shift FF                       +3.0 ps        +2.5 ps        release 1.0: +1.3 ps
+========================================= ============== ============== =================================
+
+The flat hold in shift mode at FF is on the same path as in release 1.2 (``l1_rsp_data[127]`` through its
+RVT band buffer into u_slice0's ``rsp_first[127]``, every cell delay the same). Flat timing counts the
+input's delay from the mean clock arrival of the registers, and that mean came 0.6 ps earlier, while the
+capturing register's clock came 0.1 ps earlier: 0.5 ps less slack. No clock wire moved; the arrivals were
+not traced further, and the likely cause, not checked, is the rerouted nets' coupling to the clock wires
+beside them in the channel.
