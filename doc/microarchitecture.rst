@@ -86,18 +86,19 @@ L1 port
 When the centre's copy dispatches an LD or ST (event in cycle D), the slices load their 128-bit shares of
 address (a + sext(imm)) and store data into their L1 output registers, and the centre loads l1_req_valid,
 write, mask and tag; all appear at the ports in cycle D+1. The centre picks the lowest free tag for a load and
-records entry, bank, row and mask. When the request is taken, the centre sets ``ctl_l1_done``, and the copies
+records entry, bank, row and mask; the tag stays bound to the load until its response hits. The tag is
+outstanding from the edge that takes the request until that hit. When the request is taken, the centre sets ``ctl_l1_done``, and the copies
 free the slot at the edge that takes it, so requests leave at most every 4 cycles. The slices' output registers hold their value until the next dispatch, so no
 ready signal needs to reach them.
 
 A response taken at the edge ending cycle t is in the slices' first data register (d1) after that edge, and in
-the second (d2) one edge later. The centre looks the tag up in cycle t+1 and loads ``ctl_lr_*`` at the end of
-t+1. At the end of t+2 the copies note the load return. Each slice's hold register follows d2 while no return
+the second (d2) one edge later. At that edge the centre also registers whether the tag was outstanding; it
+looks the tag up in cycle t+1 and loads ``ctl_lr_*`` at the end of t+1. At the end of t+2 the copies note the load return. Each slice's hold register follows d2 while no return
 is pending and stops when one is, so it holds the response from then on, and no ctl_ pin has to enable 128
 flip-flops. From cycle t+3 the copies arbitrate the return: a read of the old word first when ``ctl_lr_rmw`` is set (the slice merges
 it into the hold register under its four mask bits), then the write. l1_rsp_ready falls after the edge that takes
-a response and rises again after the edge of the return's write. A tag that is not outstanding produces no
-ctl_lr command and l1_rsp_ready rises again at once.
+a response and rises again after the edge of the return's write. A response whose tag was not outstanding
+when it was taken produces no ctl_lr command, frees no tag, and l1_rsp_ready rises again at once.
 
 Reset
 ~~~~~

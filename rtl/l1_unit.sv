@@ -2,9 +2,11 @@
 //
 // A load or store dispatched by the centre's copy fills the single request slot: valid, write, mask and tag
 // are registers here, while the slices hold the address and data shares. A load takes the lowest free tag,
-// which records its entry and destination. A response tag is registered at the port and looked up in the
-// next cycle, which either starts the load return in the copies (ctl_lr) or drops a tag that is not
-// outstanding. l1_rsp_ready stays low from a taken response until its return write.
+// which records its entry and destination and stays bound to it until its response hits. The tag is
+// outstanding at the port from the edge that takes its request. A response tag is registered at the port
+// together with whether it was outstanding at that edge, and looked up in the next cycle, which either
+// starts the load return in the copies (ctl_lr) or drops a response whose tag was not outstanding.
+// l1_rsp_ready stays low from a taken response until its return write.
 
 module l1_unit
   import cluster_pkg::*;
@@ -69,6 +71,9 @@ module l1_unit
   end
 
   // Load tags
+  // A tag is bound from the dispatch of its load until its response hits, and outstanding from the edge
+  // that takes its request until that hit.
+  logic [LOAD_TAGS-1:0]                  bound;
   logic [LOAD_TAGS-1:0]                  outstanding;
   logic [LOAD_TAGS-1:0][ENTRY_BITS-1:0]  tag_win;
   logic [LOAD_TAGS-1:0][BANK_BITS-1:0]   tag_bank;
@@ -79,7 +84,7 @@ module l1_unit
   always_comb begin
     free_tag = '0;
     for (int t = LOAD_TAGS - 1; t >= 0; t--) begin
-      if (!outstanding[t]) begin
+      if (!bound[t]) begin
         free_tag = 3'(t);
       end
     end
@@ -131,6 +136,7 @@ module l1_unit
   logic       response_taken;
   logic       response_check;
   logic [2:0] response_tag;
+  logic       response_outstanding;
   logic       response_hit;
   logic       response_wait;
 
@@ -138,7 +144,8 @@ module l1_unit
 
   always_ff @(posedge clk) begin
     if (response_taken) begin
-      response_tag <= l1_rsp_tag;
+      response_tag         <= l1_rsp_tag;
+      response_outstanding <= outstanding[l1_rsp_tag];
     end
   end
 
@@ -150,18 +157,23 @@ module l1_unit
     end
   end
 
-  assign response_hit = response_check & outstanding[response_tag];
+  assign response_hit = response_check & response_outstanding;
 
-  // Outstanding tags
+  // Bound and outstanding tags, both freed only by a hit
   always_ff @(posedge clk) begin
     if (rst) begin
+      bound       <= '0;
       outstanding <= '0;
     end else begin
-      if (response_check) begin
+      if (response_hit) begin
+        bound[response_tag]       <= 1'b0;
         outstanding[response_tag] <= 1'b0;
       end
       if (send_load) begin
-        outstanding[free_tag] <= 1'b1;
+        bound[free_tag] <= 1'b1;
+      end
+      if (request_taken && !l1_req_write) begin
+        outstanding[l1_req_tag] <= 1'b1;
       end
     end
   end
@@ -233,6 +245,8 @@ module l1_unit
   assign slot_busy = l1_req_valid;
 
   assert property (@(posedge clk) disable iff (rst) (send_load | send_store) |-> !l1_req_valid);
-  assert property (@(posedge clk) disable iff (rst) send_load |-> !(&outstanding));
+  assert property (@(posedge clk) disable iff (rst) send_load |-> !(&bound));
+  assert property (@(posedge clk) disable iff (rst) request_taken && !l1_req_write |-> bound[l1_req_tag]);
+  assert property (@(posedge clk) disable iff (rst) (outstanding & ~bound) == '0);
 
 endmodule
