@@ -110,14 +110,18 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage),$(call stage_input,$(level),$(stage)),$(abstracts_$(level))))))
 
 # Partition abstracts for the top, from the routed partition: the LEF and one timing view a corner, each
-# in a session of its own. The views are written without the driving cell at the ports, which would
-# count into every arc.
+# in a session of its own. A view serves both modes, so it is written from the functional constraints
+# less the lines that VIEW_SDC_DROP matches: the driving cell at the ports, which would count into every
+# arc, and scan_en's case analysis and the scan ports' false paths, which would leave scan_en without
+# arcs and scan_in without a setup check. The level above sets the mode on scan_en itself.
+VIEW_SDC_DROP := -e set_driving_cell -e 'set_case_analysis .*scan_en' -e 'set_false_path .*scan_'
+
 define abstract_rules
 $(BUILD)/$(1)/abstract/inputs.sha: $(BUILD)/$(1)/final/final.odb flow/setup.tcl $(LAYOUT_HOOKS) flow/abstract.tcl flow/$(1).tcl constraints/$(1).func.sdc FORCE
-	$$(call stamp)
+	$$(call stamp,$(VIEW_SDC_DROP))
 
 $(BUILD)/$(1)/abstract/$(1).lef: $(BUILD)/$(1)/abstract/inputs.sha
-	grep -v set_driving_cell constraints/$(1).func.sdc > $$(@D)/view.sdc
+	grep -v $(VIEW_SDC_DROP) constraints/$(1).func.sdc > $$(@D)/view.sdc
 	$$(call run_layout,$(1),abstract,$(BUILD)/$(1)/final/final.odb,$$(@D),VIEW=lef SDC=$$(@D)/view.sdc,lef)
 	$$(foreach corner,$(CORNERS),$$(call run_layout,$(1),abstract,$(BUILD)/$(1)/final/final.odb,$$(@D),VIEW=lib CORNER=$$(corner) SDC=$$(@D)/view.sdc,$$(corner)) && ) true
 

@@ -230,8 +230,11 @@ File                      Use
 ``LEVEL.gds``             Layout of the level with its cells merged in, and at the top both partitions
                           too; the bank SRAM is an empty cell, as the kit has no layout for it
 ``LEVEL.lef``             Abstract for placement and routing in the level above
-``LEVEL.CORNER.lib``      Timing view at SS, TT and FF for the level above, written without a driving
-                          cell at the ports
+``LEVEL.CORNER.lib``      Timing view at SS, TT and FF for the level above, in both modes. It is written
+                          from the functional constraints without the driving cell at the ports, the
+                          case analysis on scan_en and the scan ports' false paths, so scan_en and
+                          scan_in carry setup and hold checks. The level above sets the mode by its own
+                          case analysis on scan_en
 ``LEVEL.v``               Gate-level netlist of the routed level, without supply pins
 ``LEVEL.CORNER.spef``     Parasitics of the routed wires at SS, TT and FF; the kit has one set of
                           extraction rules, so the three files hold the same extraction
