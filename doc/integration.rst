@@ -113,16 +113,20 @@ and sampled high again at edge h:
 Event                                                       Edge
 =========================================================== =================================
 ``issue_ready``, ``l1_rsp_ready`` and ``l1_req_valid`` fall r, and nothing is taken at r
+``issue_warp_busy`` is 0                                    r + 3, until a word is taken
 ``issue_ready`` and ``l1_rsp_ready`` rise                   h + 3
 First instruction word or L1 response taken                 h + 4
 =========================================================== =================================
 
 Reset clears every instruction in flight, every outstanding load tag, the accumulators' pipeline state and
-the configuration. It does not clear the accumulator values, the registers or the SRAMs. The L1 side of the
-port must be reset with ``rst_n``, since the cluster forgets its load tags at reset and a response held
-across the reset would otherwise reach a reused tag. A response on a tag that is not outstanding is taken
-and dropped. Scan shift leaves every register unknown, so a reset must follow it before use. ``rst_n`` is
-timed as an input with 330 ps outside the block, as the issue ports are.
+the configuration. It does not clear the accumulator values, the registers or the SRAMs. Writes of
+instructions in flight may still land until the cluster enters reset, so a register or accumulator that one
+of them writes holds its old value or a value that they leave. The L1 side of the port must be reset with
+``rst_n``, since the cluster forgets its load tags at reset and a response held across the reset would
+otherwise reach a reused tag. A load's tag is outstanding from the edge that takes its request to the edge
+that takes its response, and a response on a tag that is not outstanding is taken and dropped. Scan shift
+leaves every flip-flop, accumulator and register of the register file unknown, so a reset must follow it
+before use. ``rst_n`` is timed as an input with 330 ps outside the block, as the issue ports are.
 
 Timing at the ports
 -------------------
@@ -152,7 +156,9 @@ Scheduler
 An FMA writes its destination 8 cycles after it reads its sources. A scheduler that wants one FMA a cycle keeps
 each FMA's three sources in three different banks and out of the bank that the FMA issued 8 cycles earlier writes
 (see the interface specification, Throughput and latency). Warps whose register windows overlap must be ordered
-through ``issue_warp_busy``. CFG waits until the whole cluster is idle.
+through ``issue_warp_busy``. CFG waits in the decoder until no instruction taken before it is in the cluster
+and then takes effect within 2 cycles. Up to two more words are taken behind it, and issue_ready stays low
+from then until it takes effect.
 
 Power and IR drop
 -----------------

@@ -19,7 +19,7 @@ Port                Dir    Bits  Function
 clk                 in     1     The only clock, 1.2 GHz in function, 100 MHz in scan shift
 rst_n               in     1     Synchronous reset, active low
 scan_en             in     1     Scan shift enable; 0 in function
-scan_in             in     20    Scan chain inputs
+scan_in             in     20    Scan chain inputs; ignored while scan_en is 0
 scan_out            out    20    Scan chain outputs
 issue_valid         in     1     An instruction word is offered
 issue_data          in     96    The instruction word
@@ -41,7 +41,8 @@ l1_rsp_data         in     512   Data of thread t at bits [32t+31:32t]
 The L1 may hold ``l1_req_ready`` low for any time. Request fields are stable while ``l1_req_valid`` is high
 and no transfer has happened. The L1 must hold the response fields stable while ``l1_rsp_valid`` is high and
 ``l1_rsp_ready`` is low. Addresses and data are 32-bit words; the cluster gives the address no meaning and
-the L1 decides its unit. Inactive threads' address and data fields are don't-care.
+the L1 decides its unit. Inactive threads' address fields, and a store's inactive data fields, are
+don't-care.
 
 Instruction word
 ----------------
@@ -65,12 +66,14 @@ imm          [84:69]   16-bit immediate
 reserved     [95:85]   Ignored; send 0
 ============ ========= ======================================================
 
+Fields that an opcode does not use are ignored.
+
 ====== ========== ===============================================================================
 Code   Opcode     Operation
 ====== ========== ===============================================================================
 0      NOP        Nothing. It is taken and leaves no trace.
-1      CFG        base[w] = {imm[9:2], 2'b00}, mode[w] = imm[10]. Waits in the decoder until the
-                  cluster is idle (no instruction of any warp in the cluster), then takes effect.
+1      CFG        base[w] = {imm[9:2], 2'b00}, mode[w] = imm[10]. Waits in the decoder until no
+                  instruction taken before it is in the cluster, then takes effect within 2 cycles.
 2      FMA        For every active thread: d = a x b + c
 3      MMA_ZERO   For every active lane: the four accumulators of tile t become +0
 4      MMA_STEP   For every active lane: adds the 2 x 2 outer product of its A and B words into
@@ -81,6 +84,8 @@ Code   Opcode     Operation
 7      ST         For every active thread: address = a + sext(imm), data = b
 8-15   (none)     Taken as NOP
 ====== ========== ===============================================================================
+
+LD and ST send their request even when no thread is active, and such a load waits for its response.
 
 Register numbers wrap at 128: MMA_READ with d = 126 writes registers 126, 127, 0 and 1 of its own warp.
 ``sext(imm)`` is imm sign-extended to 32 bits, and the address sum wraps at 2^32.
@@ -140,12 +145,14 @@ One bank, several reads            Each bank serves one access a cycle. Writes g
                                    results.
 One accumulator                    MMA_ZERO, MMA_STEP and MMA_READ of all warps act on the accumulators in issue
                                    order. A result depends only on that order.
-One L1 tag                         Tags are never reused while outstanding. A response on a tag that is not
-                                   outstanding is taken and dropped.
+One L1 tag                         A load's tag is outstanding from the edge that takes its request to the
+                                   edge that takes its response. Tags are never reused while outstanding. A
+                                   response on a tag that is not outstanding is taken and dropped.
 L1 requests                        LD and ST of all warps leave in issue order, one request at a time.
                                    The L1 must keep the order of requests to one address.
-CFG and traffic                    CFG waits in the decoder until no instruction is in the cluster, so no
-                                   instruction sees a half-changed mapping.
+CFG and traffic                    CFG waits in the decoder until no instruction taken before it is in the
+                                   cluster, then takes effect within 2 cycles, so no instruction sees a
+                                   half-changed mapping.
 ================================== =================================================================================
 
 Throughput and latency
@@ -154,9 +161,11 @@ Throughput and latency
 These figures hold from reset with no other traffic unless stated. They are design properties that the bench
 measures; a scheduler may rely on the first three.
 
-- One instruction can be taken every cycle while collectors are free. An instruction waits in its collector
-  for its operands, its dependencies and its bank slots; it never waits at issue unless all 8 collectors or
-  all 16 tracking entries are in use.
+- One instruction can be taken every cycle while collectors are free. Every instruction other than NOP and
+  CFG holds one collector until it has read its operands and one tracking entry until it completes. An
+  instruction waits in its collector for its operands, its dependencies and its bank slots; it never waits
+  at issue unless all 8 collectors or all 16 tracking entries are in use, or a CFG waits in the decoder,
+  behind which up to two more words are taken.
 - FMA timing. An FMA whose operands are free reads its three sources in one cycle and writes its destination
   8 cycles later. A stream of FMAs, one a cycle, is conflict-free when each FMA's three sources lie in three
   different banks and none of them lies in the bank that the FMA taken 8 cycles earlier writes. Such a stream
@@ -173,12 +182,16 @@ measures; a scheduler may rely on the first three.
 - Lane time. An MMA_STEP occupies each lane for 4 cycles. A step on a tile whose previous update of the same
   accumulator is still in the 5-stage pipeline waits for it, so steps on one tile back to back take 5 cycles
   each, and steps over four tiles in turn take 4. One tile over k = 16 (16 steps and an MMA_READ) therefore
-  takes at most 96 cycles from the first step's issue to the fall of issue_warp_busy.
-- Loads. One L1 request leaves at most every 4 cycles; up to 8 loads may be outstanding.
+  takes at most 96 cycles from the edge that takes the first step to the edge at which issue_warp_busy[w] is
+  first sampled low (93 by design with an aligned MMA_READ, 96 with one that is not).
+- Loads. L1 requests are offered at least 4 cycles apart; with l1_req_ready high, LD and ST that wait only
+  for the port leave one every 4 cycles. A LD leaves only after earlier instructions of its warp have read
+  and written its destination, and later LD and ST wait behind it; up to 8 loads may be outstanding.
 - Bank wait bound. While any request has waited 4 cycles for bank b, no new write to b is started. A load
-  response therefore reaches its bank within 10 cycles, twice when its write needs the old value, and
-  l1_rsp_ready is high again at most 26 cycles after the edge that took a response. A collector's read of bank
-  b is granted within 100 cycles of its request.
+  response is therefore written at most 13 cycles after the edge that took it (3 with no other traffic), and
+  at most 19 cycles when its write needs the old value, and l1_rsp_ready is high again at most 26 cycles
+  after the edge that took a response. A collector's read of bank b is granted within 100 cycles of its
+  request.
 
 Measured latency
 ~~~~~~~~~~~~~~~~
@@ -226,15 +239,19 @@ logic enters and leaves reset in the same cycle, three cycles after the pin.
   sampled low, and no word or response is taken at that edge, although the ready signals were still high
   before it. They stay low until every partition has left reset: if rst_n is sampled high
   again at edge h, issue_ready and l1_rsp_ready rise at edge h + 3, so a word can be taken at edge h + 4.
+- issue_warp_busy is 0 from edge r + 3, where r is the first edge at which rst_n is sampled low, until a word
+  is taken.
 - Reset clears every instruction in flight, every outstanding load tag, the accumulators' pipeline state and
   the configuration (base and mode back to their reset values). Accumulator values, registers and the SRAMs
-  are not cleared.
+  are not cleared. Writes of instructions in flight may still land until the cluster enters reset, so a
+  register or accumulator that one of them writes holds its old value or a value that they leave.
 - The minimum reset is rst_n low for 1 cycle: every state register has a synchronous reset that acts on the
   first edge at which the delayed reset is high, so one sampled low edge clears the whole cluster.
 - The L1 side of the port must be reset with rst_n, since a response held across a reset would otherwise
   arrive on a reused tag. A response whose tag is not outstanding is taken and dropped, so a stray one does no
   harm.
-- Scan shift (scan_en = 1) leaves every register with an unknown value; a reset must follow before use.
+- Scan shift (scan_en = 1) leaves every flip-flop, accumulator and register of the register file with an
+  unknown value; a reset must follow before use.
 
 busy and completion
 -------------------

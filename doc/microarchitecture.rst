@@ -13,7 +13,7 @@ the strip. A slice uses its copy to drive its SRAMs, collectors and lanes. The c
 free collectors, clear dependencies, drive the crossbar pattern and run the L1 port. Nothing flows back from
 a slice to the centre.
 
-Rule for every copy: a decision may depend only on the ctl_ inputs and the copy's own state. The four mask bits
+Rule for every copy: a decision may depend only on the ``ctl_`` inputs and the copy's own state. The four mask bits
 of a slice (``ctl_alloc_mask``, ``ctl_lr_mask``) only gate that slice's SRAM write enables and lane updates, and
 never change a grant, a dispatch or a slot. A write whose mask is zero in one slice still occupies its bank slot.
 
@@ -33,7 +33,7 @@ unstalled word) and, when a collector and a tracking entry are free, allocates i
 - computes the bank and row of every source and destination from base[w] and mode[w],
 - picks the lowest free collector and the lowest free tracking entry,
 - computes the dependency vector against older entries of the same warp (below),
-- loads the allocation into the ctl_ output register.
+- loads the allocation into the ``ctl_`` output register.
 
 NOP and reserved opcodes are dropped in the decoder. CFG waits there until no tracking entry is valid, the
 L1 request slot is empty and no load response is being written, then loads base and mode.
@@ -94,7 +94,7 @@ ready signal needs to reach them.
 A response taken at the edge ending cycle t is in the slices' first data register (d1) after that edge, and in
 the second (d2) one edge later. At that edge the centre also registers whether the tag was outstanding; it
 looks the tag up in cycle t+1 and loads ``ctl_lr_*`` at the end of t+1. At the end of t+2 the copies note the load return. Each slice's hold register follows d2 while no return
-is pending and stops when one is, so it holds the response from then on, and no ctl_ pin has to enable 128
+is pending and stops when one is, so it holds the response from then on, and no ``ctl_`` pin has to enable 128
 flip-flops. From cycle t+3 the copies arbitrate the return: a read of the old word first when ``ctl_lr_rmw`` is set (the slice merges
 it into the hold register under its four mask bits), then the write. l1_rsp_ready falls after the edge that takes
 a response and rises again after the edge of the return's write. A response whose tag was not outstanding
@@ -200,8 +200,8 @@ Broadcast path
 Cycle     Stage (an MMA_STEP taken in cycle 1)
 ========= ==================================================================
 1         issue input register
-2         decode and allocation, centre ctl_ output register
-3         slice collector table (the ctl_ port register)
+2         decode and allocation, centre ``ctl_`` output register
+3         slice collector table (the ``ctl_`` port register)
 4         bank arbiter grant, SRAM address (g)
 5         SRAM read, bank select, slice row register (xb_row)
 6         crossbar input register
