@@ -11,7 +11,7 @@
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
     "seconds": 2,
-    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=reset +seed=3", "+test=mma +seed=4", "+test=banks +seed=5", "+test=masks +seed=6"]
+    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=reset +seed=3", "+test=mma +seed=4", "+test=banks +seed=5", "+test=masks +seed=6", "+test=early_response"]
   },
   "spec": "doc/interface.rst",
   "model": "model/",

@@ -828,7 +828,36 @@ def masks_and_config():
     return program
 
 
+# Run 8: a response on a load's tag before the L1 has taken the load's request
+
+def early_response():
+    rng = random.Random(808)
+    program = Program("early_response", COMMAND)
+    answers = {0x64: plain_value(rng), 0x74: plain_value(rng), 0x84: plain_value(rng)}
+    for address, value in answers.items():
+        program.poke(address, value)
+
+    # From reset, with the reset mapping. The register file has no reset, so an MMA_READ of a zeroed
+    # tile gives r124 to r127 a known value, and the store shows r127 at the port. The load's request
+    # goes out on tag 0, and the L1 answers tag 0 before it takes the request.
+    program.mma_zero(0, 3, first_take=1, segment_start=1)
+    program.mma_read(0, 3, 124)
+    program.st(0, 127, 127, OUTPUT_AREA - THREADS)
+    program.ld(0, 6, 127, 0x64, early_response=1)
+    program.dump(0, [6], index=124)
+
+    # The same from idle, with the L1 keeping its answer to warp 0 while a load of warp 1 follows
+    program.mma_read(1, 3, 124, wait_idle=1)
+    program.ld(0, 6, 127, 0x74, early_response=1, slow=1, wait_idle=1)
+    program.ld(1, 6, 127, 0x84)
+    program.dump(0, [6], index=124)
+    program.dump(1, [6], index=124)
+    program.finish()
+    return program
+
+
 CASES = {
+    "early_response": early_response,
     "workload": workload,
     "random_1": lambda: random_mix(1),
     "random_2": lambda: random_mix(2),
@@ -854,7 +883,7 @@ def main(argv=None):
     for name in names:
         program = CASES[name]()
         program.write(arguments.out)
-        print("%-10s %5d words, %4d L1 requests" % (name, len(program.lines), len(program.model.requests)))
+        print("%-15s %5d words, %4d L1 requests" % (name, len(program.lines), len(program.model.requests)))
     return 0
 
 

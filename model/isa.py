@@ -49,6 +49,7 @@ CONTROL_FIELDS = {
     "stale": (30, 1),           # after the reset, answer the loads that were outstanding anyway
     "slow": (31, 1),            # the L1 answers this load at least 64 cycles after taking it
     "reset_on_response": (32, 1),  # the reset delay runs from the edge that takes this load's response
+    "early_response": (33, 1),  # the L1 answers this load's tag before it takes the request
 }
 
 

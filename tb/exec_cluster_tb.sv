@@ -32,6 +32,7 @@ module exec_cluster_tb;
   localparam int STALE = 126;
   localparam int SLOW = 127;
   localparam int RESET_ON_RESPONSE = 128;
+  localparam int EARLY_RESPONSE = 129;
   localparam int SLOW_LATENCY = 64;
 
   // Ports
@@ -162,6 +163,19 @@ module exec_cluster_tb;
   int stale_dropped;
   logic stale_seen;
 
+  // Early responses, on the tag of a load request that the L1 holds
+  logic early_responding;
+  logic early_taken;
+  int early_take_edge;
+  int early_loads;
+  int early_dropped;
+
+  // The warp of a load with an early response stays busy until its own answer is taken
+  logic answer_watch;
+  int answer_warp;
+  int answer_from;
+  int answer_tag;
+
   // Busy checks, by edge modulo 16
   logic [7:0] busy_high_due [16];
   logic [7:0] busy_low_due [16];
@@ -185,6 +199,14 @@ module exec_cluster_tb;
     if (index >= REQUEST_LINES)
       return '0;
     return request_header_t'(request_lines[index][1024 +: 64]);
+  endfunction
+
+  // The next request in order is a load that is to get an early response
+  function automatic logic early_request_next();
+    request_header_t header;
+    header = header_of(request_index);
+    return header.present && int'(header.segment) == segment && !header.write &&
+           issue_lines[header.instruction][EARLY_RESPONSE];
   endfunction
 
   task automatic report(string message);
@@ -306,6 +328,15 @@ module exec_cluster_tb;
     response_rise_max = 0;
     stale_dropped = 0;
     stale_seen = 1'b0;
+    early_responding = 1'b0;
+    early_taken = 1'b0;
+    early_take_edge = 0;
+    early_loads = 0;
+    early_dropped = 0;
+    answer_watch = 1'b0;
+    answer_warp = 0;
+    answer_from = 0;
+    answer_tag = -1;
     for (int i = 0; i < 16; i++) begin
       busy_high_due[i] = '0;
       busy_low_due[i] = '0;
@@ -355,6 +386,9 @@ module exec_cluster_tb;
       end
     end
     responding = 1'b0;
+    early_responding = 1'b0;
+    early_taken = 1'b0;
+    answer_watch = 1'b0;
     response_bound_armed = 1'b0;
     response_reset_armed = 1'b0;
     reset_waits_for_response = 1'b0;
@@ -394,6 +428,14 @@ module exec_cluster_tb;
     if (line[QUIET])
       for (int i = 1; i <= 4; i++)
         busy_low_due[(cycle + i) % 16][warp] = 1'b1;
+
+    if (line[EARLY_RESPONSE]) begin
+      early_loads++;
+      answer_watch = 1'b1;
+      answer_warp = warp;
+      answer_from = cycle + 2;
+      answer_tag = -1;
+    end
 
     if (k != 0) begin
       if (line[TIMER_STOP_TAKE] && timer_running[k])
@@ -510,6 +552,10 @@ module exec_cluster_tb;
         abort($sformatf("testbench fault: old response on tag %0d still offered when the tag was reused", tag));
       tag_stale[tag] = 1'b0;
       tag_pending[tag] = 1'b1;
+      if (issue_lines[header.instruction][EARLY_RESPONSE]) begin
+        early_taken = 1'b0;
+        answer_tag = tag;
+      end
       for (int t = 0; t < 16; t++) begin
         if (mask[t] && word_of(l1_req_addr, t) < 32'(MEMORY_WORDS))
           tag_data[tag][32*t +: 32] = memory[int'(word_of(l1_req_addr, t))];
@@ -541,6 +587,8 @@ module exec_cluster_tb;
     int candidates [TAGS];
     int candidate_count;
     int pick;
+    logic request_ready;
+    logic [511:0] early_data;
 
     if (started) begin
       cycle++;
@@ -619,7 +667,18 @@ module exec_cluster_tb;
         if (cycle - 1 - response_take_edge > response_rise_max)
           response_rise_max = cycle - 1 - response_take_edge;
       end
-      if (response_take) begin
+      if (response_take && early_responding) begin
+        early_responding = 1'b0;
+        early_taken = 1'b1;
+        early_take_edge = cycle;
+        early_dropped++;
+        responding = 1'b0;
+        response_take_edge = cycle;
+        response_bound_armed = 1'b1;
+        last_progress = cycle;
+      end else if (response_take) begin
+        if (answer_watch && int'(l1_rsp_tag) == answer_tag)
+          answer_watch = 1'b0;
         if (response_reset_armed && l1_rsp_tag == response_reset_tag) begin
           response_reset_armed = 1'b0;
           reset_waits_for_response = 1'b0;
@@ -652,6 +711,10 @@ module exec_cluster_tb;
           report($sformatf("issue_warp_busy %02h, expected bits %02h high", issue_warp_busy, due_high));
         if ((due_low & issue_warp_busy) != 8'h0)
           report($sformatf("issue_warp_busy %02h, expected bits %02h low", issue_warp_busy, due_low));
+      end
+      if (answer_watch && cycle >= answer_from && !in_reset && !issue_warp_busy[answer_warp]) begin
+        report($sformatf("issue_warp_busy[%0d] low before the answer to its load was taken", answer_warp));
+        answer_watch = 1'b0;
       end
       if (issue_warp_busy != previous_busy)
         last_progress = cycle;
@@ -712,8 +775,25 @@ module exec_cluster_tb;
       end
       issue_valid <= offering;
 
-      // Next L1 request ready
-      l1_req_ready <= int'($urandom_range(99)) < ready_percent;
+      // Next L1 request ready. The request of a load marked for an early response is held, and its tag
+      // is answered as soon as the request shows. The request is then taken two edges after that answer.
+      request_ready = int'($urandom_range(99)) < ready_percent;
+      if (early_request_next()) begin
+        request_ready = early_taken && cycle > early_take_edge;
+        if (!early_taken && !early_responding && !responding && !sampled_reset && l1_req_valid &&
+            !l1_req_write) begin
+          responding = 1'b1;
+          early_responding = 1'b1;
+          l1_rsp_tag <= l1_req_tag;
+          for (int t = 0; t < 16; t++)
+            if (word_of(l1_req_addr, t) < 32'(MEMORY_WORDS))
+              early_data[32*t +: 32] = ~memory[int'(word_of(l1_req_addr, t))];
+            else
+              early_data[32*t +: 32] = $urandom;
+          l1_rsp_data <= early_data;
+        end
+      end
+      l1_req_ready <= request_ready;
 
       // Next L1 response
       if (!responding && int'($urandom_range(99)) < response_percent) begin
@@ -787,6 +867,10 @@ module exec_cluster_tb;
       report("no load was outstanding at the reset that was to leave old responses behind");
     if (reset_waits_for_response)
       report("the load that was to time a reset got no response");
+    if (early_loads > 0)
+      $display("FIGURE early_responses %0d", early_dropped);
+    if (early_dropped != early_loads)
+      report($sformatf("%0d early responses taken for %0d loads", early_dropped, early_loads));
     fd = $fopen({case_prefix, ".figures"}, "r");
     if (fd != 0) begin
       while ($fgets(text, fd) != 0) begin
