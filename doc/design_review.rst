@@ -26,8 +26,8 @@ R5  MMA_READ in mode 1 puts two writes on one bank        low      Aligned MMA_R
 R6  CFG of one warp remapped every live warp              medium   Mode and base per warp; base a multiple of 4;       ``masks``
                                                                    CFG waits until the cluster is idle
 R7  The 2-lane fallback had no MMA mapping                medium   Defined in the plan, not built; LANES = 4 is built  trial synthesis record
-R8  A response held across a reset lands on a reused tag  medium   L1 side reset with rst_n; responses on tags that    ``reset``
-                                                                   are not outstanding are taken and dropped
+R8  A response held across a reset lands on a reused tag  medium   L1 side reset with rst_n; responses on tags that    ``reset``,
+                                                                   are not outstanding are taken and dropped           ``early_response``
 R9  One FMA a cycle is bounded by bank bandwidth          high     Conflict-free defined on banks, accumulate form     ``workload``,
                                                                    stated at one FMA every 2 cycles                    ``banks``
 R10 The slice outline took the whole strip height         medium   2 um top margins, slice 146 um tall                 floorplan check
