@@ -22,3 +22,9 @@ proc trial_open {} {
 proc trial_close {keep} {
     end_trial [expr {$keep ? "-keep" : "-undo"}]
 }
+
+# Setup repair on routed wires with the given moves only: no threshold voltage change, no clock tree
+# change and no placing again of the cells around
+proc repair_setup_routed {margin moves} {
+    repair_timing -setup -setup_margin $margin -sequence $moves -skip_last_gasp -skip_vt_swap -skip_placing_again
+}
