@@ -190,3 +190,10 @@ set slew_report_ps     250
 # 7.4 ps less setup at SS on paths that keep 54 ps.
 set port_band_final_cells {l1_rsp_data* BUFx2_ASAP7_75t_R}
 
+# Setup ECO of the final stage, once the cells are final: rounds of setup repair on the routed wires that
+# only take buffers out and size cells, aiming at this margin. Run 65 ended its slew rounds 8.5 ps short on
+# a crossing to u_slice3 behind a chain of six small buffers in the channel.
+set setup_eco_rounds    3
+set setup_eco_margin_ps 10
+set setup_eco_moves     {unbuffer size}
+

@@ -516,6 +516,58 @@ if {[info exists port_band_final_cells]} {
     extract_for_timing $extraction
 }
 
+# Setup ECO
+# The routed repair can leave a chain of small buffers behind a long crossing, and the slew rounds after
+# it route around them again, so a path can end the stage short of setup. Each round repairs setup on
+# the routed wires with the moves of setup_eco_moves only (buffers out, cells sized within their
+# threshold voltage, no clock tree change) and routes what changed. A round is a trial, kept only if the
+# router leaves no violation, the worst setup slack rises, the worst hold slack stays at or above
+# routed_hold_margin (or where it was), and the judge scores the slews no worse. It runs only where the
+# slew repair is set, whose judge and hooks it uses.
+proc worst_slack {side} {
+    with_output_to_variable text { report_worst_slack -[expr {$side eq "setup" ? "max" : "min"}] -digits 3 }
+    if {![regexp {(-?[0-9.]+)} $text -> slack]} { error "setup ECO: no worst $side slack in '$text'" }
+    return $slack
+}
+
+proc setup_eco {rounds} {
+    if {[worst_slack setup] >= $::setup_eco_margin_ps} return
+    set slews [slew_score [judge_slews eco.0]]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set setup [worst_slack setup]
+        set hold [worst_slack hold]
+        if {$setup >= $::setup_eco_margin_ps} break
+        trial_open
+        global_route -start_incremental
+        repair_setup_routed $::setup_eco_margin_ps $::setup_eco_moves
+        detailed_placement
+        global_route -end_incremental
+        route_nets_first {}
+        set violations [clean_route eco.$round]
+        extract_for_timing $::extraction
+        set new_setup [worst_slack setup]
+        set new_hold [worst_slack hold]
+        set new_slews [slew_score [judge_slews eco.$round]]
+        set summary "setup $new_setup ps, hold $new_hold ps, slew score [format %.0f [lindex $new_slews 0]], $violations routing violations\
+            (before: setup $setup ps, hold $hold ps, slew score [format %.0f [lindex $slews 0]])"
+        if {$violations == 0 && $new_setup > $setup && $new_hold >= min($hold, $::routed_hold_margin)
+            && [lindex $new_slews 0] <= [lindex $slews 0]} {
+            set slews $new_slews
+            trial_close 1
+            puts "Setup ECO eco.$round kept: $summary"
+        } else {
+            trial_close 0
+            extract_for_timing $::extraction
+            puts "Setup ECO eco.$round taken back: $summary"
+            break
+        }
+    }
+}
+
+if {[info exists setup_eco_rounds] && [info exists slew_reroute_ps]} {
+    setup_eco $setup_eco_rounds
+}
+
 # Fill
 # Every gap in the rows gets a filler of its neighbours' threshold voltage, so that wells, implants and
 # rails run through. Decap cells stay out, since their metal could break spacing to the routed wires.
