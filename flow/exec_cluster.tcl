@@ -190,6 +190,13 @@ set slew_report_ps     250
 # 7.4 ps less setup at SS on paths that keep 54 ps.
 set port_band_final_cells {l1_rsp_data* BUFx2_ASAP7_75t_R}
 
+# Clock ECO of the final stage at the end slices: the delay cell ahead of the rest of the tree where the
+# end slices' branches split off, and each end slice's own (none for u_slice0). Run 66 reached u_slice0
+# and u_slice3 28 to 34 ps after the top's registers at FF, and flat hold on their L1 return inputs read
+# -11.0 and -4.4 ps; u_slice3's setup from the crossbar keeps only 12.7 ps, so it gets a smaller step.
+set clock_eco_rest_delay   BUFx4_ASAP7_75t_R
+set clock_eco_slice_delays {u_slice0 {} u_slice3 BUFx2_ASAP7_75t_SL}
+
 # Setup ECO of the final stage, once the cells are final: rounds of setup repair on the routed wires that
 # only take buffers out and size cells, aiming at this margin. Run 65 ended its slew rounds 8.5 ps short on
 # a crossing to u_slice3 behind a chain of six small buffers in the channel.

@@ -516,6 +516,60 @@ if {[info exists port_band_final_cells]} {
     extract_for_timing $extraction
 }
 
+# Clock ECO at the end slices
+# The end slices' clock crosses the next slice on a wire whose delay hardly changes from SS to FF, while
+# the rest of the tree is cells, so a tree even at SS reaches the end slices late at FF. Where the branch
+# of each end slice splits from the rest of the tree, a delay cell (clock_eco_rest_delay) goes ahead of
+# the other branches, and a smaller one (clock_eco_slice_delays) ahead of an end slice's branch whose
+# setup paths from the crossbar cannot give up the whole step. Only the new nets are routed.
+proc clock_branch_head {pin} {
+    set block [ord::get_db_block]
+    set iterm [[$block findInst [lindex [split $pin /] 0]] findITerm [lindex [split $pin /] end]]
+    while 1 {
+        set net [$iterm getNet]
+        set driver [lindex [lmap term [$net getITerms] { if {[$term isOutputSignal]} { set term } else continue }] 0]
+        if {$driver eq ""} { error "clock ECO: $pin has no buffer above it" }
+        set loads [llength [lmap term [$net getITerms] { if {[$term isInputSignal]} { set term } else continue }]]
+        if {$loads > 1} { return [list [$iterm getInst] [$driver getInst]] }
+        set iterm [lindex [lmap term [[$driver getInst] getITerms] { if {[$term isInputSignal] && [$term getNet] ne "NULL"} { set term } else continue }] 0]
+    }
+}
+
+proc clock_delay_ahead {inst cell} {
+    set name [$inst getName]
+    set input [lindex [lmap term [$inst getITerms] { if {[$term isInputSignal] && [$term getNet] ne "NULL"} { set term } else continue }] 0]
+    set location [lmap xy [$inst getLocation] { ord::dbu_to_microns $xy }]
+    puts "Clock ECO: $cell ahead of $name"
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $name/[[$input getMTerm] getName]] -location $location \
+        -buffer_name clkdelay -net_name clkdelay
+}
+
+if {[info exists clock_eco_rest_delay]} {
+    set heads {}
+    set split ""
+    foreach {slice cell} $clock_eco_slice_delays {
+        lassign [clock_branch_head $slice/clk] head parent
+        if {$split ne "" && $parent ne $split} { error "clock ECO: the end slices' branches split at different buffers" }
+        set split $parent
+        dict set heads [$head getName] $cell
+    }
+    set output [lindex [lmap term [$split getITerms] { if {[$term isOutputSignal]} { set term } else continue }] 0]
+    set branches [lmap term [[$output getNet] getITerms] { if {[$term isInputSignal]} { $term getInst } else continue }]
+    global_route -start_incremental
+    foreach inst $branches {
+        if {[dict exists $heads [$inst getName]]} {
+            set cell [dict get $heads [$inst getName]]
+            if {$cell ne ""} { clock_delay_ahead $inst $cell }
+        } else {
+            clock_delay_ahead $inst $clock_eco_rest_delay
+        }
+    }
+    detailed_placement
+    global_route -end_incremental
+    route_nets_first {}
+    extract_for_timing $extraction
+}
+
 # Setup ECO
 # The routed repair can leave a chain of small buffers behind a long crossing, and the slew rounds after
 # it route around them again, so a path can end the stage short of setup. Each round repairs setup on
