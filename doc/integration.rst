@@ -89,6 +89,13 @@ the block have d ps more, and the hold margin of its own inputs shrinks by d ps.
 see it d ps earlier, and then the neighbour's paths into the block need at least d ps of delay to keep our
 inputs' hold.
 
+The end slices' clock crosses the next slice on a wire whose delay hardly changes with the corner, while
+the rest of the tree is cells. The top's final stage therefore puts a delay cell ahead of the other
+branches where the end slices' branches split off, and a smaller one ahead of u_slice3's. In the
+current layout (top run 67) the end slices' registers see the clock 16.5 and 21.9 ps after the top's at
+FF and 30.5 and 17.7 ps before them at SS. Flat hold on u_slice3's L1 return inputs misses by 2.2 ps in
+shift mode at FF; this is open.
+
 The partitions' timing views carry their insertion delay as min and max clock-tree paths at ``clk``, which
 is how the top's timing and its tree see them. The second table gives those paths and, beside them, the
 mean arrival at each partition's own port registers in its own run. The top's own timing view, which

@@ -2,6 +2,7 @@ name,figure,value
 exec_cluster,bench_accumulate_cycles_per_fma,2
 exec_cluster,bench_bank_read_wait_max,24
 exec_cluster,bench_cycles,1741
+exec_cluster,bench_early_responses,2
 exec_cluster,bench_fma_issue_stalls,0
 exec_cluster,bench_l1_rsp_ready_rise_max,5
 exec_cluster,bench_masked_fma_stalls_0000,0
@@ -12,18 +13,18 @@ exec_cluster,bench_masked_fma_stalls_random,44
 exec_cluster,bench_mma_cycles,270
 exec_cluster,bench_one_tile_mma_cycles,93
 exec_cluster,bench_stale_responses,1
-exec_cluster,cell_area_um2,3463.13
+exec_cluster,cell_area_um2,3535.93
 exec_cluster,core_area_um2,142462
 exec_cluster,die_area_um2,145004
 exec_cluster,excepted_endpoints,40
 exec_cluster,exceptions,4
-exec_cluster,hold_slack_ns,0.01427
+exec_cluster,hold_slack_ns,0.012546
 exec_cluster,period_ns,0.833
-exec_cluster,power_mw,221.197
-exec_cluster,setup_slack_ns,0.023855
-exec_cluster,synth_cells,15193
-exec_cluster,timed_endpoints,22216
-exec_cluster,wire_length_um,552982
+exec_cluster,power_mw,221.54
+exec_cluster,setup_slack_ns,0.018719
+exec_cluster,synth_cells,15137
+exec_cluster,timed_endpoints,22270
+exec_cluster,wire_length_um,556414
 lane_slice,bench_accumulate_cycles_per_fma,2
 lane_slice,bench_bank_read_wait_max,24
 lane_slice,bench_cycles,1741
