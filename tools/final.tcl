@@ -23,8 +23,9 @@ proc trial_close {keep} {
     end_trial [expr {$keep ? "-keep" : "-undo"}]
 }
 
-# Setup repair on routed wires with the given moves only: no threshold voltage change, no clock tree
-# change and no placing again of the cells around
+# Setup repair on routed wires with the given moves only (unbuffer, size, vt_swap): no threshold voltage
+# change unless vt_swap is among them, no clock tree change and no placing again of the cells around
 proc repair_setup_routed {margin moves} {
-    repair_timing -setup -setup_margin $margin -sequence $moves -skip_last_gasp -skip_vt_swap -skip_placing_again
+    set vt [expr {"vt_swap" in $moves ? {} : {-skip_vt_swap}}]
+    repair_timing -setup -setup_margin $margin -sequence $moves -skip_last_gasp {*}$vt -skip_placing_again
 }
