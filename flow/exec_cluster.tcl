@@ -191,16 +191,19 @@ set slew_report_ps     250
 set port_band_final_cells {l1_rsp_data* BUFx2_ASAP7_75t_R}
 
 # Clock ECO of the final stage at the end slices: the delay cell ahead of the rest of the tree where the
-# end slices' branches split off, and each end slice's own (none for u_slice0). Run 66 reached u_slice0
-# and u_slice3 28 to 34 ps after the top's registers at FF, and flat hold on their L1 return inputs read
-# -11.0 and -4.4 ps; u_slice3's setup from the crossbar keeps only 12.7 ps, so it gets a smaller step.
+# end slices' branches split off, and each end slice's own (none: both end slices take the whole step).
+# Run 66 reached u_slice0 and u_slice3 28 to 34 ps after the top's registers at FF, and flat hold on their
+# L1 return inputs read -11.0 and -4.4 ps. Run 67 gave u_slice3 a BUFx2 SLVT of its own, for the setup of
+# its crossings from the crossbar, and flat hold there read -2.2 ps; the setup ECO below now takes that
+# setup back instead.
 set clock_eco_rest_delay   BUFx4_ASAP7_75t_R
-set clock_eco_slice_delays {u_slice0 {} u_slice3 BUFx2_ASAP7_75t_SL}
+set clock_eco_slice_delays {u_slice0 {} u_slice3 {}}
 
 # Setup ECO of the final stage, once the cells are final: rounds of setup repair on the routed wires that
-# only take buffers out and size cells, aiming at this margin. Run 65 ended its slew rounds 8.5 ps short on
-# a crossing to u_slice3 behind a chain of six small buffers in the channel.
+# only take buffers out, size cells and change their threshold voltage (same footprint and pins), aiming
+# at this margin. Run 65 ended its slew rounds 8.5 ps short on a crossing to u_slice3 behind a chain of
+# six small RVT buffers in the channel, and run 67 began its setup ECO at -25.1 ps on such a crossing.
 set setup_eco_rounds    3
 set setup_eco_margin_ps 10
-set setup_eco_moves     {unbuffer size}
+set setup_eco_moves     {unbuffer size vt_swap}
 

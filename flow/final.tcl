@@ -572,10 +572,10 @@ if {[info exists clock_eco_rest_delay]} {
 
 # Setup ECO
 # The routed repair can leave a chain of small buffers behind a long crossing, and the slew rounds after
-# it route around them again, so a path can end the stage short of setup. Each round repairs setup on
-# the routed wires with the moves of setup_eco_moves only (buffers out, cells sized within their
-# threshold voltage, no clock tree change) and routes what changed. A round is a trial, kept only if the
-# router leaves no violation, the worst setup slack rises, the worst hold slack stays at or above
+# it route around them again, so a path can end the stage short of setup. Each round repairs setup on the
+# routed wires with the moves of setup_eco_moves only (buffers out, cells sized, or changed to a twin of
+# another threshold voltage; no clock tree change) and routes what changed. A round is a trial, kept only
+# if the router leaves no violation, the worst setup slack rises, the worst hold slack stays at or above
 # routed_hold_margin (or where it was), and the judge scores the slews no worse. It runs only where the
 # slew repair is set, whose judge and hooks it uses.
 proc worst_slack {side} {
