@@ -191,13 +191,16 @@ set slew_report_ps     250
 set port_band_final_cells {l1_rsp_data* BUFx2_ASAP7_75t_R}
 
 # Clock ECO of the final stage at the end slices: the delay cell ahead of the rest of the tree where the
-# end slices' branches split off, and each end slice's own (none: both end slices take the whole step).
-# Run 66 reached u_slice0 and u_slice3 28 to 34 ps after the top's registers at FF, and flat hold on their
-# L1 return inputs read -11.0 and -4.4 ps. Run 67 gave u_slice3 a BUFx2 SLVT of its own, for the setup of
-# its crossings from the crossbar, and flat hold there read -2.2 ps; the setup ECO below now takes that
-# setup back instead.
+# end slices' branches split off, each end slice's own delay cell (none), and the threshold voltage twin
+# that the first buffer of an end slice's branch changes to. Run 66 reached u_slice0 and u_slice3 28 to 34
+# ps after the top's registers at FF, and flat hold on their L1 return inputs read -11.0 and -4.4 ps.
+# Run 67 gave u_slice3 a BUFx2 SLVT of its own (+10.8 ps at FF, +18.8 ps at SS against the whole step), and
+# flat hold there read -2.2 ps. Run 68 gave it the whole step: flat hold +8.5 ps, but its registers then
+# saw the clock 44.2 ps before the top's at SS, over the clock check's 41.6 ps. The RVT twin of the branch's
+# first buffer (BUFx12f LVT) moves u_slice3 by 3.1 ps at FF and 9.0 ps at SS on run 68's final database.
 set clock_eco_rest_delay   BUFx4_ASAP7_75t_R
 set clock_eco_slice_delays {u_slice0 {} u_slice3 {}}
+set clock_eco_slice_heads  {u_slice3 BUFx12f_ASAP7_75t_R}
 
 # Setup ECO of the final stage, once the cells are final: rounds of setup repair on the routed wires that
 # only take buffers out, size cells and change their threshold voltage (same footprint and pins), aiming

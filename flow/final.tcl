@@ -521,7 +521,10 @@ if {[info exists port_band_final_cells]} {
 # the rest of the tree is cells, so a tree even at SS reaches the end slices late at FF. Where the branch
 # of each end slice splits from the rest of the tree, a delay cell (clock_eco_rest_delay) goes ahead of
 # the other branches, and a smaller one (clock_eco_slice_delays) ahead of an end slice's branch whose
-# setup paths from the crossbar cannot give up the whole step. Only the new nets are routed.
+# setup paths from the crossbar cannot give up the whole step. Only the new nets are routed. The first
+# buffer of an end slice's own branch may then change to a twin of another threshold voltage
+# (clock_eco_slice_heads), which moves that slice by less than a delay cell does, and by about three
+# times as much at SS as at FF; the twin has the same footprint and pins, so no wire moves.
 proc clock_branch_head {pin} {
     set block [ord::get_db_block]
     set iterm [[$block findInst [lindex [split $pin /] 0]] findITerm [lindex [split $pin /] end]]
@@ -567,6 +570,21 @@ if {[info exists clock_eco_rest_delay]} {
     detailed_placement
     global_route -end_incremental
     route_nets_first {}
+    extract_for_timing $extraction
+}
+
+if {[info exists clock_eco_slice_heads]} {
+    foreach {slice name} $clock_eco_slice_heads {
+        set head [lindex [clock_branch_head $slice/clk] 0]
+        set master [[ord::get_db] findMaster $name]
+        if {$master eq "NULL"} { error "clock ECO: no master $name" }
+        set old [$head getMaster]
+        if {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]} {
+            error "clock ECO: [$old getName] and $name differ in size"
+        }
+        puts "Clock ECO: [$head getName] ($slice's branch) from [$old getName] to $name"
+        if {![$head swapMaster $master]} { error "clock ECO: [$head getName] cannot become $name" }
+    }
     extract_for_timing $extraction
 }
 
