@@ -91,10 +91,10 @@ inputs' hold.
 
 The end slices' clock crosses the next slice on a wire whose delay hardly changes with the corner, while
 the rest of the tree is cells. The top's final stage therefore puts a delay cell ahead of the other
-branches where the end slices' branches split off, and a smaller one ahead of u_slice3's. In the
-current layout (top run 67) the end slices' registers see the clock 16.5 and 21.9 ps after the top's at
-FF and 30.5 and 17.7 ps before them at SS. Flat hold on u_slice3's L1 return inputs misses by 2.2 ps in
-shift mode at FF; this is open.
+branches where the end slices' branches split off, and changes the first buffer of u_slice3's own branch
+to its RVT twin, which moves u_slice3 about three times as far at SS as at FF. In the current layout (top
+run 69) the end slices' registers see the clock 16.4 and 13.5 ps after the top's at FF and 30.8 and 28.9
+ps before them at SS. Flat hold on their L1 return inputs keeps +2.6 and +5.5 ps in shift mode at FF.
 
 The partitions' timing views carry their insertion delay as min and max clock-tree paths at ``clk``, which
 is how the top's timing and its tree see them. The second table gives those paths and, beside them, the

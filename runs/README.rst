@@ -115,6 +115,8 @@ Run   Level          Stage reached  WNS ps   TNS ps   Hold ps   Overflow  Area u
 65    exec_cluster   routed         -8.5     -8.5     +14.6     0 DRC     132,879    not read   top_l1_tags
 66    exec_cluster   routed         +20.7    0        +1.3      0 DRC     132,879    not read   top_l1_tags
 67    exec_cluster   routed         +18.7    0        +12.5     0 DRC     132,879    not read   top_l1_tags
+68    exec_cluster   routed         +19.6    0        +14.5     0 DRC     not read   not read   top_l1_tags
+69    exec_cluster   routed         +18.6    0        +14.5     0 DRC     132,879    not read   top_l1_tags
 ===== ============== ============== ======== ======== ========= ========= ========== ========== =================
 
 Run 1 used the plan's 160 um slice (81 % utilization). Runs 2 onwards use the 215 um slice and the
@@ -200,9 +202,12 @@ Run 63 routed the clock nets in the strap's way again too and was not kept; its 
 final reports. Run 64 leaves clock wires in place; its setup and hold are those of a whole sign-off run on
 it in the repository's build folder (2026-12-25, SIGNOFF PASS), its area the flow's final report.
 
-Runs 65 to 67 are the top on the RTL of commit ``c77c3ff`` (the L1 tag fix) and on the partitions' new
+Runs 65 to 69 are the top on the RTL of commit ``c77c3ff`` (the L1 tag fix) and on the partitions' new
 timing views, with run 38's slice and run 14's crossbar rebuilt byte for byte (``top_l1_tags``). Run 65
 is the flow of commit ``403159a``, and its figures are the flow's final reports. Run 66 is the flow of
 commit ``7993397``, whose final stage ends with a setup ECO. Run 67 is the flow of commit ``4b49460``,
-which adds a clock ECO at the end slices ahead of it. The setup and hold of runs 66 and 67 are those of
-the whole sign-off runs of ``make signoff``, and their area the flow's final report.
+which adds a clock ECO at the end slices ahead of it. Run 68 is the flow of commit ``0137838``, which
+gives u_slice3 the whole clock step and lets the setup ECO change threshold voltage. Run 69 is the flow
+of commit ``f5b1d3a``, which then changes the first buffer of u_slice3's clock branch to its RVT twin.
+The setup and hold of runs 66 to 69 are those of the whole sign-off runs of ``make signoff``, and the
+area of runs 66, 67 and 69 the flow's final report; run 68's was not kept.

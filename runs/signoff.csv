@@ -13,18 +13,18 @@ exec_cluster,bench_masked_fma_stalls_random,44
 exec_cluster,bench_mma_cycles,270
 exec_cluster,bench_one_tile_mma_cycles,93
 exec_cluster,bench_stale_responses,1
-exec_cluster,cell_area_um2,3535.93
+exec_cluster,cell_area_um2,3535.49
 exec_cluster,core_area_um2,142462
 exec_cluster,die_area_um2,145004
 exec_cluster,excepted_endpoints,40
 exec_cluster,exceptions,4
-exec_cluster,hold_slack_ns,0.012546
+exec_cluster,hold_slack_ns,0.014512
 exec_cluster,period_ns,0.833
-exec_cluster,power_mw,221.54
-exec_cluster,setup_slack_ns,0.018719
+exec_cluster,power_mw,221.537
+exec_cluster,setup_slack_ns,0.018609
 exec_cluster,synth_cells,15137
 exec_cluster,timed_endpoints,22270
-exec_cluster,wire_length_um,556414
+exec_cluster,wire_length_um,556385
 lane_slice,bench_accumulate_cycles_per_fma,2
 lane_slice,bench_bank_read_wait_max,24
 lane_slice,bench_cycles,1741

@@ -1,4 +1,4 @@
-L1 tags and the scan checks of the timing views: runs 65 to 67
+L1 tags and the scan checks of the timing views: runs 65 to 69
 ==============================================================
 
 Two changes to what the block delivers, laid out together in one new top run on the partitions of runs
@@ -163,3 +163,57 @@ u_slice3, which keep +37.3 ps in flat timing and +18.7 ps in sign-off's timing b
 layout was not run, and the miss is listed in ``signoff/pending``. The flow's own timing read the L1
 return hold about 20 ps wider than flat timing does in functional mode (run 66: +17.0 against -3.1 ps
 into u_slice0), so the final stage cannot judge these paths.
+
+Runs 68 and 69
+--------------
+
+Run 68 is the flow of commit ``0137838``. u_slice3 takes the whole clock step, as u_slice0 does: only the
+BUFx4 RVT ahead of the rest of the tree stays. The setup ECO may now also change a cell to its twin of
+another threshold voltage (same footprint and pins). The flow read -43.7 ps of setup at SS after the
+clock ECO. One round of the setup ECO resized 13 cells (seven down, six to another threshold voltage)
+for +11.0 ps. In the flow's clock report, u_slice3's clock pin moved from 169.7 to 181.3 ps ahead of the
+top's registers at FF, and from 313.4 to 333.6 ps at SS.
+
+``make signoff`` on run 68 (2026-12-26 21:21 to 22:59 UTC, not recorded) passed 12 of 13 items.
+``signoff run`` read SIGNOFF PASS at every level, with top setup +19.6 ps and hold +14.5 ps. Flat timing
+passed: u_slice3's L1 return inputs kept +8.5 ps in shift mode at FF, and u_slice0's kept +2.1 ps. The
+clock check failed at SS: u_slice3's registers saw the clock 44.2 ps before the top's, against a limit
+of 41.6 ps (106 %).
+
+Run 69 is the flow of commit ``f5b1d3a``. After the clock ECO, the first buffer of u_slice3's own branch
+(``clkbuf_2_2__f_clk``, BUFx12f LVT) changes to its RVT twin, which has the same footprint and pins, so no
+wire moves. Timed by the flow on run 68's final database, the swap moved u_slice3's clock pin 3.1 ps later
+at FF and 9.0 ps later at SS. The same swap on the leaf buffer below it moved it 7.4 and 15.7 ps, and both
+swaps together 10.5 and 25.0 ps. The flow then read -35.2 ps of setup, and one round of the setup ECO resized
+11 cells (seven down, four to another threshold voltage) for +11.3 ps. u_slice3's clock pin stands 178.2 ps
+ahead of the top's registers at FF and 324.6 ps at SS.
+
+Sign-off of run 69
+------------------
+
+``make signoff`` on run 69 (commit ``f5b1d3a``, 2026-12-26 23:39 to 2026-12-27 01:44 UTC,
+``make_signoff.txt``, with ``--record``) passed all 13 items. ``signoff run`` read SIGNOFF PASS at every
+level, and both own timing checks pass:
+
+========================================= ============== ============== ==============
+Figure                                    Run 67         Run 68         Run 69
+========================================= ============== ============== ==============
+Top setup, SS (sign-off)                  +18.7 ps       +19.6 ps       +18.6 ps
+Top hold (sign-off)                       +12.5 ps       +14.5 ps       +14.5 ps
+Clock check, worst boundary skew          36.5 ps        **44.2 ps**    36.8 ps
+Clock check, u_slice3 at SS               -24.2 ps       -44.2 ps       -35.5 ps
+Flat setup, func SS                       +0.1 ps        +0.1 ps        +0.1 ps
+Flat hold, func FF                        +4.1 ps        +5.9 ps        +5.9 ps
+Flat hold, shift FF                       **-2.2 ps**    +2.1 ps        +2.6 ps
+Flat hold, shift FF, u_slice0 L1 return   +3.6 ps        +2.1 ps        +2.6 ps
+Flat hold, shift FF, u_slice3 L1 return   **-2.2 ps**    +8.5 ps        +5.5 ps
+Flat setup, crossbar to u_slice3, SS      +37.3 ps       +43.6 ps       +42.6 ps
+IR split (top and crossbar)               1.241 %        1.241 %        1.241 %
+SLVT share, top                           22.1 %         22.1 %         22.1 %
+========================================= ============== ============== ==============
+
+Figures in bold fail their check. At FF, u_slice0's registers see the clock 16.4 ps after the top's and
+u_slice3's 13.5 ps after; at SS they see it 30.8 and 28.9 ps before. The crossbar's paths into u_slice3
+gained setup in flat timing although u_slice3's clock came earlier, because the setup ECO changed
+channel buffers on them to faster twins. u_slice0's L1 return hold fell from +3.6 to +2.6 ps against run
+67 with no change on its own branch; the cause was not looked into.
